@@ -1,0 +1,172 @@
+Specification
+=============
+
+iliamna-fec is the receive decoder of a narrowband powerline modem. It decodes one interleaver block at a time: the samples of a block are written into one bank of the frame store while the other bank is decoded. Each block gets up to three passes. A pass equalizes and demaps every coded bit, decodes the convolutional code with a soft-output Viterbi decoder (SOVA), and corrects each Reed-Solomon codeword with erasures taken from the soft output. Between passes the corrected block is re-encoded, re-interleaved and remapped, and these known carriers give new channel and noise estimates for the next pass. Bytes leave descrambled, each codeword followed by a status word.
+
+The ports, word layouts, registers and reset behaviour are in the interface note. This document covers the code, the units and their contracts, the memories, the floorplan and the budgets.
+
+.. contents::
+   :local:
+
+The code
+--------
+
+The transmitter that this block undoes is the legacy narrowband OFDM PLC profile's. The concatenation of an outer Reed-Solomon code with an inner convolutional code, and the removal of the transmitter's randomizing sequence after decoding, follow the scheme described in "A bit about space communications standards", section "Sync and Encoding Level". The profile fixes the parameters below.
+
+Scrambler
+~~~~~~~~~
+
+The message bytes of a block are scrambled as one stream, codeword 0 first, each byte most significant bit first. The scrambler is the 7-bit LFSR x^7 + x^4 + 1, loaded with the header's seed at the start of the block. For each bit the sequence bit is ``s = r[6] ^ r[3]``, the register shifts to ``{r[5:0], s}``, and the data bit is XORed with ``s``. Descrambling is the same operation.
+
+Reed-Solomon code
+~~~~~~~~~~~~~~~~~
+
+GF(2^8) is built on p(x) = x^8 + x^4 + x^3 + x^2 + 1 (0x11D), with alpha = 0x02. The generator of a code with 2t parity bytes is g(x) = (x - alpha^1)(x - alpha^2)...(x - alpha^2t). A codeword of n bytes holds k = n - 2t message bytes followed by 2t parity bytes. Byte 0 is sent first and is the coefficient of x^(n-1). Shortened codewords (n < 255) are the full code with leading zero bytes removed.
+
+Convolutional code
+~~~~~~~~~~~~~~~~~~
+
+The inner code has rate 1/2 and constraint length 7, generators 171 and 133 (octal). The encoder state is the last six input bits, s = (u[t-1], ..., u[t-6]) with u[t-1] as bit 5. With the input u[t], the register is ``{u[t], s}`` (7 bits) and the coded bits are ``c0 = parity(reg & 7'o171)`` and ``c1 = parity(reg & 7'o133)``. The next state is ``{u[t], s[5:1]}``. The block's info bits are the codewords' bytes after RS encoding, codeword 0 first, each byte most significant bit first, followed by six zero tail bits and then zero bits up to the block's step count N. The encoder starts in state 0, so it also ends in state 0.
+
+A block of C carriers, S symbols and m bits per carrier has C x S x m coded bit positions and N = floor(C x S x m / 2) trellis steps. Step j gives coded bits 2j (c0) and 2j + 1 (c1). A position left over when C x S x m is odd carries a 0 and is not read.
+
+Interleaver
+~~~~~~~~~~~
+
+The interleaver spreads coded bits over carriers and OFDM symbols by row and column circular shifts. The array has C rows (carriers) and W = S x m columns. Column w holds bit b = w mod m of the point on symbol w / m. Coded bit k is written in column order, at row r = k mod C and column q = k / C, and moves to
+
+- column q' = (q + 3r) mod W, then
+- row r' = (r + 5q') mod C.
+
+Coded bit k is thus bit b = q' mod m of the sample of carrier r' on symbol t = q' / m. The inverse, from (r', t, b), is q' = t m + b, r = (r' - 5q') mod C, q = (q' - 3r) mod W, k = qC + r. Both steps are permutations for any C and W.
+
+Mapping
+~~~~~~~
+
+Points are labelled by their bits (b0, b1, b2), b0 taken from the lowest column of the point. The demapper gives each bit a metric that is positive when the bit is more likely 0.
+
+========== ================================= ===================================
+Modulation Points (angle for label)          Metrics of y = (y_re, y_im)
+========== ================================= ===================================
+BPSK       0 deg for 0, 180 deg for 1        m0 = y_re
+QPSK       b0 = 1 if Re < 0, b1 = 1 if Im < 0 m0 = y_re, m1 = y_im
+8PSK       (2n+1) x 22.5 deg, labels 001,    m0 = y_re, m1 = y_im,
+           000, 100, 101, 111, 110, 010, 011 m2 = abs(y_im) - abs(y_re)
+           for n = 0 to 7
+========== ================================= ===================================
+
+The 8PSK labels are Gray: b0 = 1 for Re < 0, b1 = 1 for Im < 0, b2 = 1 for abs(Re) > abs(Im). These metrics are the max-log LLRs up to a per-bit scale, which the LLR scale absorbs.
+
+Units
+-----
+
+================ ============== ============================== =====================================
+Unit             Module         Memories                       Rate
+================ ============== ============================== =====================================
+frame store      frame_store    FS0 to FS3, 512x32             one sample a cycle in
+equalizer        equalizer      EQ, 256x32                     two LLRs per trellis step
+SOVA             sova_decoder   SURV, DIFF0, DIFF1, 256x32     one trellis step per 4 cycles
+RS decoder       rs_decoder     RSBUF, 256x32                  one byte per 32 cycles in, one a cycle out
+re-estimator     reestimator    borrows all of the above       two carrier-symbols a cycle
+register ring    register_ring  none                           20 MHz serial
+================ ============== ============================== =====================================
+
+``block_control`` in the top sequences blocks and passes. Kit cells stand behind wrappers, one file each for each kit, under rtl/sky130/ and rtl/ihp/: ``memory_512x32``, ``memory_256x32``, ``clock_gate``, ``synchronizer`` and ``reset_synchronizer``. Nothing else differs between the kits.
+
+Memory wrappers
+~~~~~~~~~~~~~~~
+
+Both wrappers have the same ports. Port 0 reads or writes, port 1 reads.
+
+================ ==== =================================================
+Port             Dir  Function
+================ ==== =================================================
+clk              in   core clock (never gated)
+rst_n            in   core logic reset
+p0_enable        in   port 0 access this cycle
+p0_write         in   port 0 access is a write
+p0_mask          in   byte write enables, 4 bits
+p0_address       in   word address (9 or 8 bits)
+p0_wdata         in   write data, 32 bits
+p0_rdata         out  read data of port 0, from the capture register
+p1_enable        in   port 1 read this cycle
+p1_address       in   word address
+p1_rdata         out  read data of port 1, from the capture register
+================ ==== =================================================
+
+Every request input must come straight from a register. A read requested in cycle n is sampled by the macro at the end of cycle n, its data appears after the falling edge of cycle n + 1 and is loaded into the wrapper's capture register at the end of cycle n + 1. The data is therefore usable from cycle n + 2, and holds until the next read of that port completes. Read data arrives half a period before the capture edge on sky130, so the capture register is the only load of the macro's output and nothing is computed on read data before it. The wrapper asserts that port 0 never writes the address that port 1 reads in the same cycle.
+
+Block parameters
+~~~~~~~~~~~~~~~~
+
+``block_control`` holds the descriptor of the block under decode and drives these registered signals to every unit for the whole block:
+
+==================== ======= ================================================
+Signal               Width   Meaning
+==================== ======= ================================================
+block_modulation     2       m, bits per carrier (1, 2, 3)
+block_carriers       7       C
+block_symbols        12      S
+block_columns        13      W = S x m
+block_steps          12      N
+block_rs_code        1       0 t = 8, 1 t = 4
+block_length0        8       bytes of codeword 0
+block_length1        8       bytes of codeword 1, 0 for none
+block_seed           7       scrambler seed
+block_bank           1       frame store bank under decode
+block_set            1       estimate set of the block under decode
+block_pass           2       current pass, 1 to 3
+block_last_pass      1       this pass is the block's last
+block_number         4       block number modulo 16
+config_threshold     2       erasure threshold (copied from CONTROL)
+config_diff_shift    3       difference shift
+==================== ======= ================================================
+
+Each unit has a ``start`` pulse and a ``done`` pulse towards ``block_control``.
+
+Unit contracts
+~~~~~~~~~~~~~~
+
+Equalizer to SOVA: ``llr_valid``, ``llr_ready``, ``llr0[5:0]``, ``llr1[5:0]``. One transfer per trellis step, in step order, N transfers per pass. llr0 belongs to coded bit 2j and llr1 to coded bit 2j + 1 of step j. An LLR is two's complement in -31 to 31, positive for a likely 0.
+
+SOVA to RS decoder: ``bit_valid``, ``bit_value``, ``bit_reliability[1:0]``. Every info bit of the pass in step order, one per cycle at most, with no back-pressure. The SOVA outputs N bits; the RS decoder takes the first 8 x (length0 + length1) and ignores the rest. Reliability 3 is the most reliable.
+
+RS decoder to output stage: ``out_valid``, ``out_ready``, ``out_data[7:0]``, ``out_last``, then ``status_valid``, ``status_ready``, ``status_word[15:0]`` for that codeword. The output stage in the top adds the status words of dropped blocks and of a core reset.
+
+The frame store, equalizer, SOVA and RS decoder each give the re-estimator access to their memories between passes, selected by ``estimate_select`` from ``block_control``. The muxes stand in the owning unit, next to the memory.
+
+Pass sequence
+~~~~~~~~~~~~~
+
+1. The frame store closes a good block's run and ``block_control`` loads its descriptor, once the previous block has ended.
+2. A pass starts the equalizer, the SOVA and the RS decoder together. The equalizer walks the coded bits in code order, the SOVA decodes N steps and the RS decoder takes each codeword's bytes, corrects them in RSBUF, and outputs codewords by the output order rule.
+3. The pass ends when the SOVA is done, every codeword has been corrected or has failed, and the output of this pass has been taken.
+4. If the block has not ended, the re-estimator runs: it re-encodes the block from RSBUF into SURV, DIFF0 and DIFF1, walks the frame store carrier by carrier and writes new estimates for the block's set into EQ. Then the next pass starts.
+5. When the block ends, its bank is freed and the next block's last sample can be accepted.
+
+Unit sections
+-------------
+
+.. include:: spec/frame_store.rst
+.. include:: spec/equalizer.rst
+.. include:: spec/sova.rst
+.. include:: spec/rs_decoder.rst
+.. include:: spec/reestimator.rst
+.. include:: spec/register_ring.rst
+.. include:: spec/block_control.rst
+
+Memories
+--------
+
+================ ================================= ================================== ================================== ==================================
+Instance         sky130 macro                      IHP macro                          Port 0                             Port 1
+================ ================================= ================================== ================================== ==================================
+FS0 to FS3       sky130_sram_2kbyte_1rw1r_32x512_8 RM_IHPSG13_2P_512x32_c2_bm_bist    writer; estimator reads            equalizer reads; estimator reads
+EQ               sky130_sram_1kbyte_1rw1r_32x256_8 RM_IHPSG13_2P_256x32_c2_bm_bist    descriptor and estimator writes    equalizer reads
+SURV, DIFF0/1    sky130_sram_1kbyte_1rw1r_32x256_8 RM_IHPSG13_2P_256x32_c2_bm_bist    ACS writes; coded bits, estimator  traceback reads; estimator reads
+RSBUF            sky130_sram_1kbyte_1rw1r_32x256_8 RM_IHPSG13_2P_256x32_c2_bm_bist    byte writes, corrections           correction, output, re-encoding
+================ ================================= ================================== ================================== ==================================
+
+Bank 0 is FS0 and FS1, bank 1 is FS2 and FS3, 1,024 words each. A word holds two carrier-symbols: sample address a = carrier x S + symbol is word a / 2 of the bank, bits 15:0 for even a and 31:16 for odd a, each half {q, i}. EQ holds estimate set 0 at words 0 to 71 and set 1 at words 128 to 199, word carrier of the set.
+
+The SRAM Liberty of sky130 is typical only, so every timing figure on an SRAM pin is an estimate under a 10% derate.

@@ -1,0 +1,95 @@
+kind = "block"
+kit = "sky130hd"
+cells = 74000
+
+[limits]
+ir_drop_pct = 3
+
+[timing]
+max_delay_ns = 12.5
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.375]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.375]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.375]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "sample_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "descriptor_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "byte_*"
+modes = ["func"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "status_*"
+modes = ["func"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.6]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+[power.macro_mw]
+sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0
+sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 45000
