@@ -11,24 +11,12 @@ module reset_synchronizer (
   logic stage2;
   logic stage3;
 
-  // The raw reset is sampled as data, so assertion waits for an edge and the port registers close before the logic behind them is reset.
-  sky130_fd_sc_hd__dfxtp_1 u_stage1 (
-    .CLK     (clk),
-    .D       (reset_in_n),
-    .Q       (stage1)
-  );
-
-  sky130_fd_sc_hd__dfxtp_1 u_stage2 (
-    .CLK     (clk),
-    .D       (stage1),
-    .Q       (stage2)
-  );
-
-  sky130_fd_sc_hd__dfxtp_1 u_stage3 (
-    .CLK     (clk),
-    .D       (stage2),
-    .Q       (stage3)
-  );
+  // The raw reset is sampled as data, so assertion waits for an edge and the port registers close one edge before the logic behind them is reset.
+  always_ff @(posedge clk) begin
+    stage1 <= reset_in_n;
+    stage2 <= stage1;
+    stage3 <= stage2;
+  end
 
   // TEST MODE BYPASS
   assign port_rst_n = test_mode ? reset_in_n : stage2;

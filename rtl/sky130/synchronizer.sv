@@ -8,18 +8,15 @@ module synchronizer (
 
   logic stage1;
 
-  sky130_fd_sc_hd__dfrtp_1 u_stage1 (
-    .CLK     (clk),
-    .RESET_B (rst_n),
-    .D       (d),
-    .Q       (stage1)
-  );
-
-  sky130_fd_sc_hd__dfrtp_1 u_stage2 (
-    .CLK     (clk),
-    .RESET_B (rst_n),
-    .D       (stage1),
-    .Q       (q)
-  );
+  // Plain flops: neither kit has a dedicated synchronizer cell, and the scan swap turns both stages into scan flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      q <= 1'b0;
+    end else begin
+      stage1 <= d;
+      q <= stage1;
+    end
+  end
 
 endmodule
