@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. A second set of cases was raised later against the plan and the requirements. The plan and the specification were corrected for every finding. The last column names the test or run that covers each one. Test runs are those of the top-level testbench (``+test=NAME``) unless a unit bench is named.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - The interleaver permutes coded bits, not carrier-symbols, so the bits of one 8PSK point come from different rows and columns and often from different codewords. Per-point demapping in code order and per-codeword re-estimation cannot work.
+     - The equalizer demaps per coded bit, with two frame store and two EQ reads per step. RSBUF holds the whole block. Between passes the block is re-encoded into SURV, DIFF0 and DIFF1 and the estimator walks the frame store carrier by carrier, gathering bits from six read ports.
+     - Model cases for 8PSK 72 x 28 and QPSK (LLR order and decoded bytes); RTL against the model on both: ``+test=psk8``, ``+test=modulation``; equalizer unit bench.
+   * - R2
+     - high
+     - With 4-bit differences DIFF0 and DIFF1 hold 64 steps, and the traceback schedule reads differences that are already overwritten.
+     - Differences are quantized to 2 bits on a programmable shift, giving a 128-step window. T = 32, U = 16, D = 32 fit the reads (128 of 128) and the window (112 of 128).
+     - RTL assertion on every SURV and DIFF read against the window; soft output against the model on noisy blocks in the SOVA unit bench and in every top-level run.
+   * - R3
+     - high
+     - Block B streams in while block A decodes, cannot start until A ends, and its last byte leaves about 82,700 cycles after its last sample.
+     - The last sample of a block is accepted only when the decoder can start that block at once. EQ holds two estimate sets, so the next descriptor is never held back by the block in decode.
+     - ``+test=workload``: four full 8PSK three-pass blocks back to back, worst latency printed as ``FIGURE latency_cycles``.
+   * - R4
+     - high
+     - A core reset in the middle of a descriptor or a sample run, a missing last flag, or codeword lengths longer than the block misalign every later block or hang the RS decoder.
+     - Header mark bit in every descriptor word, header before its samples, runs closed by the count or the last flag, mismatched blocks dropped with a status word, header checks that no value can stall a unit.
+     - ``+test=framing`` and ``+test=core_reset``, each case followed by two good blocks that must decode exactly.
+   * - R5
+     - high
+     - A core reset while a status word waits, or in the middle of a codeword, pairs later status words with the wrong codewords. An asynchronous reset changes ``byte_data`` between edges.
+     - Port registers reset synchronously. The first output after a core reset is a status word of kind abort.
+     - ``+test=core_reset`` with the MAC model checking every codeword's bytes against its status word.
+   * - R6
+     - high
+     - After a reset of one side, the configuration toggle and its edge detector can disagree, so the core runs on defaults, copies defaults in mid-block, or double-counts a status word.
+     - Each side loads its edge detector from its synchronizer output when its reset ends. The core asks for a fresh copy after its reset. The ring's reset reaches the core as a synchronized level, and the core keeps its copy and counts undelivered status words.
+     - ``+test=ring_reset`` and ``+test=control_reset``: resets after one and after two CONTROL writes, ring held in reset across a block; register ring unit bench.
+   * - R7
+     - medium
+     - Butterfly j reads old states 2j and 2j+1 and writes j and j + 32, so over four cycles a later group reads states already overwritten.
+     - The first 48 new metrics of a step go to staging registers and all 64 load on the step's last cycle.
+     - SOVA unit bench against the model's decisions and outputs; slow-corner timing of the ACS loop at synthesis (run records).
+   * - R8
+     - medium
+     - Estimator sums kept in EQ overflow for few carriers, and a one-cycle read-modify-write on one carrier reads stale sums or collides on one address.
+     - Sums are kept in registers during a carrier-major walk and written once per carrier. EQ holds only estimates. Every memory wrapper asserts that its ports never meet on one address in a cycle.
+     - Re-estimator unit bench on 1 x 2,048, 2-carrier and 3-carrier 8PSK blocks; ``+test=psk8`` (estimator cases); the wrapper assertion in every run.
+   * - R9
+     - medium
+     - With 17 weak bytes on RS(255,239), erasing all 17 fails a codeword that errors-only decoding corrects. A failed codeword used as pilots biases the next estimates.
+     - More weak bytes than 2t fall back to errors-only decoding. Points with any bit from a failed codeword, or from the six steps after it, are skipped by the estimator.
+     - RS unit bench: 17 weak bytes with 3 errors on RS(255,239) and 9 weak bytes with 1 error on RS(255,247); re-estimator unit bench with a failed codeword; ``+test=decode_errors``.
+   * - R10
+     - medium
+     - With ``byte_ready`` registered at the pin, a rising ready transfers a byte that the output register still holds, so the MAC takes it twice.
+     - Ready inputs drive the output registers' load enables directly. Inputs use a two-entry skid buffer so their ready outputs stay registered.
+     - ``+test=backpressure``: ``byte_ready`` and ``status_ready`` random every cycle, every byte and status word checked once and in order.
+   * - R11
+     - low
+     - The ring's data path stays in reset for two edges after ``ring_rst_n`` rises, so a frame starting on the first edge loses its first bits.
+     - The pass-through shift register has no reset.
+     - ``+test=ring_reset``: a frame sent on the first ``ring_clk`` edge after the reset; register ring unit bench.
+   * - R12
+     - low
+     - The plan claimed short difference writes, but SURV, DIFF0 and DIFF1 are written through port 0 on their outer edges, about 1 mm from the ACS array.
+     - The text was corrected; the ACS output registers drive the write buses with repeaters within the full period.
+     - Placed slow-corner timing of the ACS-to-DIFF write paths (run records).
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - S1
+     - high
+     - Codeword B decodes in pass 1 but waits for codeword A. Pass 2 writes new SOVA bytes over B, A decodes and B fails, so B leaves uncorrected or flagged although pass 1 had corrected it.
+     - A decoded codeword keeps its flag and bytes for the rest of the block. Later passes write nothing into its RSBUF bytes, and output and re-encoding use the kept bytes.
+     - RS unit bench (two passes with a kept codeword fed wrong bytes in pass 2); ``+test=psk8``.
+   * - S2
+     - high
+     - A block longer than its header's count is closed by the count, and its remaining samples start a run that takes the next header, which then pairs every later block with the wrong descriptor.
+     - A run closed by the count without the last flag discards samples through the next last flag before the next descriptor is used. A run that starts without a descriptor is accepted and discarded through its last flag.
+     - ``+test=framing`` (long block and header-less run, each followed by two good blocks); frame store unit bench.
+   * - S3
+     - high
+     - A core reset alone clears the core's request toggle while the ring's acknowledge stays, so the ring logs a status word that was never sent, or a short reset makes the toggle go 1-0-1 between two ring edges and the crossing hangs.
+     - Each side sends its reset to the other as a level held until acknowledged. The receiver ignores toggles and reloads its edge detectors while it is asserted, and the sender makes no request until its release is acknowledged.
+     - Register ring unit bench (two-cycle core reset with both toggles at 1); ``+test=core_reset`` with the counters compared with the codewords output.
+   * - S4
+     - high
+     - The reset synchronizer's output falls with ``rst_n`` and clears the core at once, while ``sample_ready`` stays high until the edge, so the demodulator counts a transfer that is lost. A reset in the setup window can make the port outputs change on different edges.
+     - The reset is synchronized on assertion too. The synchronized reset closes the port registers at one edge and resets the logic behind them one edge later, in both domains.
+     - ``+test=core_reset``: reset while samples stream, after 1,000 samples, then a dropped run and two good blocks; the reset X check on RTL and netlists. A reset edge inside the setup window is not simulated (no timing in simulation).
