@@ -18,6 +18,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 VIEWS := $(BUILD)/views
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
+SRAM_GDS := $(foreach sram,$(SRAMS),$(SKY130)/sky130_sram_macros/gds/$(sram).gds)
 SRAM_MODELS := $(foreach sram,$(SRAMS),$(SKY130)/sky130_sram_macros/verilog/$(sram).v)
 SDC := constraints/func.sdc
 FLOW_SDC := constraints/flow.sdc
@@ -33,8 +34,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn scan place clean-flow FORCE
-all: place
+.PHONY: all synth floorplan pdn scan place cts groute route final gds eco ihp-synth equiv ci picture clean-flow FORCE
+all: gds
 
 # VIEWS
 $(VIEWS)/inputs.sha: FORCE
@@ -46,7 +47,7 @@ $(VIEWS)/done: $(VIEWS)/inputs.sha
 # SYNTHESIS
 synth: $(BUILD)/synth/synth.v
 $(BUILD)/synth/inputs.sha: $(VIEWS)/done FORCE
-	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SRAM_LIBS) $(SLOW_LIB),$(TOP) $(RTL) $(SYNTH_DONT_USE))
+	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl $(SRAM_LIBS) $(SLOW_LIB),$(TOP) $(RTL) $(SYNTH_DONT_USE) $(call SYNTHESIZE,$(@D)))
 $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(RTL)" SYNTH_INCLUDES="" SYNTH_SDC="$(SDC)" \
 	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
@@ -92,5 +93,130 @@ $(BUILD)/place/detail.sha: $(BUILD)/place/stitch.odb FORCE
 $(BUILD)/place/place.odb: $(BUILD)/place/detail.sha
 	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/place/stitch.odb STAGE_OUT=$(@D) $(PNR) flow/detail_place.tcl > $(@D)/detail.log 2>&1 || { tail -30 $(@D)/detail.log; exit 1; }
 
+# CLOCK TREE
+cts: $(BUILD)/cts/cts.odb
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/place.odb FORCE
+	$(call stamp,$< flow/clock_tree.tcl flow/open.tcl flow/report.tcl $(SDC_FILES))
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/place/place.odb STAGE_OUT=$(@D) $(PNR) flow/clock_tree.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
+
+# GLOBAL ROUTE
+groute: $(BUILD)/route/global.odb
+$(BUILD)/route/global.sha: $(BUILD)/cts/cts.odb FORCE
+	$(call stamp,$< flow/global_route.tcl flow/open.tcl flow/report.tcl $(CLOCK_BALANCE_HOOK) $(SDC_FILES))
+$(BUILD)/route/global.odb: $(BUILD)/route/global.sha
+	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/cts/cts.odb STAGE_OUT=$(@D) $(PNR) flow/global_route.tcl > $(@D)/global.log 2>&1 || { tail -30 $(@D)/global.log; exit 1; }
+	@if grep -E '$(ROUTE_OVERFLOW)' $(@D)/global.log; then rm -f $@; echo "global route: overflow, see $(@D)/congestion.rpt"; exit 1; fi
+
+# DETAILED ROUTE
+route: $(BUILD)/route/route.odb
+$(BUILD)/route/detail.sha: $(BUILD)/route/global.odb FORCE
+	$(call stamp,$< flow/detail_route.tcl flow/open.tcl flow/report.tcl $(SDC_FILES))
+$(BUILD)/route/route.odb: $(BUILD)/route/detail.sha
+	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/route/global.odb STAGE_OUT=$(@D) $(PNR) flow/detail_route.tcl > $(@D)/detail.log 2>&1 || { tail -30 $(@D)/detail.log; exit 1; }
+
+# FILL AND FINAL DATABASE
+final: $(BUILD)/final/final.odb
+$(BUILD)/final/inputs.sha: $(BUILD)/route/route.odb FORCE
+	$(call stamp,$< flow/fill.tcl flow/open.tcl flow/report.tcl $(SDC_FILES))
+$(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
+	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/route/route.odb STAGE_OUT=$(@D) $(PNR) flow/fill.tcl > $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; exit 1; }
+
+# GDS
+gds: $(BUILD)/final/final.gds
+$(BUILD)/final/gds.sha: $(BUILD)/final/final.odb FORCE
+	$(call stamp,$(BUILD)/final/final.def flow/stream.py $(SRAM_LEFS))
+$(BUILD)/final/final.gds: $(BUILD)/final/gds.sha
+	klayout -zz -rd def_file=$(BUILD)/final/final.def -rd out=$@ -rd tech_lef=$(TECH_LEF) -rd cell_lef=$(CELL_LEF) \
+	  -rd macro_lefs="$(SRAM_LEFS)" -rd layer_map=$(PLATFORM)/sky130hd.lyt \
+	  -rd gds="$(PLATFORM)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -r flow/stream.py > $(BUILD)/final/stream.log 2>&1 || { tail -30 $(BUILD)/final/stream.log; exit 1; }
+
+# ECO
+# ECO_EDITS names a Tcl file of edits on the routed database; the result goes beside the final one and replaces nothing.
+ECO_EDITS ?=
+eco: $(BUILD)/final/final.odb
+	@test -n "$(ECO_EDITS)" || { echo "eco: set ECO_EDITS to a file of edits"; exit 1; }
+	mkdir -p $(BUILD)/eco
+	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/final/final.odb STAGE_OUT=$(BUILD)/eco ECO_EDITS=$(ECO_EDITS) $(PNR) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -30 $(BUILD)/eco/eco.log; exit 1; }
+
+# IHP REFERENCE
+# The same RTL with the IHP wrappers, synthesized at the slow corner only.
+IHP := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+IHP_DESIGN := designs/iliamna_fec_ihp.json
+IHP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(IHP_DESIGN))
+IHP_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+IHP_LIBS := $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(IHP_SRAMS),$(IHP)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+IHP_LEFS := $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(IHP_SRAMS),$(IHP)/sg13g2_sram/lef/$(sram).lef)
+IHP_MODELS := $(foreach sram,$(IHP_SRAMS),$(IHP)/sg13g2_sram/verilog/$(sram).v)
+IHP_SDC := constraints/ihp.sdc
+ihp-synth: $(BUILD)/ihp/synth/synth.v
+$(BUILD)/ihp/synth/inputs.sha: FORCE
+	$(call stamp,$(IHP_DESIGN) $(IHP_RTL) $(IHP_SDC) tools/synth.tcl $(IHP_LIBS),$(IHP_RTL) $(IHP_DONT_USE) $(call SYNTHESIZE,$(@D)))
+$(BUILD)/ihp/synth/synth.v: $(BUILD)/ihp/synth/inputs.sha
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(IHP_RTL)" SYNTH_INCLUDES="" SYNTH_SDC="$(IHP_SDC)" \
+	SYNTH_LIBS="$(IHP_LIBS)" SYNTH_LEFS="$(IHP_LEFS)" SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_MACRO_MODELS="$(IHP_MODELS)" \
+	$(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+# EQUIVALENCE
+equiv: $(BUILD)/equiv/pass
+$(BUILD)/equiv/inputs.sha: $(BUILD)/place/place.odb FORCE
+	$(call stamp,$< $(RTL) flow/netlist.tcl tools/equiv.yaml tools/tools.mk)
+$(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha
+	mkdir -p $(@D)/net
+	STAGE_IN=$(BUILD)/place/place.odb NETLIST=$(@D)/net/place.v $(PNR) flow/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+	$(call EQUIVALENCE,$(@D),$(SLOW_LIB) $(SRAM_LIBS),$(BUILD)/synth/stages)
+	touch $@
+
+# CI
+SIGNOFF_CONFIG ?= signoff/iliamna_fec.toml
+# The floorplan check must also fail on a flipped north macro and a ring pin moved to the south edge.
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --geometry $(BUILD)/floorplan/geometry.json --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+ci:
+	$(MAKE) place
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-bench
+	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/place/place.odb STAGE_OUT=$(BUILD)/place $(PNR) flow/checks.tcl > $(BUILD)/place/checks.log 2>&1 || { tail -30 $(BUILD)/place/checks.log; exit 1; }
+	test -s $(BUILD)/place/checks.log && ! grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/place/checks.log
+	$(FLOORPLAN_CHECK) --def $(BUILD)/place/place.def --chains $(BUILD)/place/chains.tsv --flow flow/*.tcl
+	sed -e 's/^\(    - u_sova_decoder.u_surv.u_macro [a-z0-9_]* + FIXED ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' \
+	  -e '/^    - ring_in + NET/,/PLACED/s/PLACED ( \([0-9]*\) [0-9]* )/PLACED ( \1 0 )/' $(BUILD)/place/place.def > $(BUILD)/place/bad.def
+	{ $(FLOORPLAN_CHECK) --def $(BUILD)/place/bad.def > $(BUILD)/place/bad.log; test $$? -eq 1; } && grep 'FAIL macro SURV is N' $(BUILD)/place/bad.log && grep 'FAIL pin ring_in' $(BUILD)/place/bad.log
+	$(MAKE) equiv
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def --out build/signoff/ci-early
+	$(MAKE) ihp-synth
+	signoff run signoff/iliamna_fec_ihp.toml --early $(BUILD)/ihp/synth/synth.v --out build/signoff/ci-ihp-early
+
+# PROJECT CHECKS
+# Scan shift, reset X check and clock report: what the sign-off command does not measure.
+CHECKS := $(BUILD)/checks
+SCAN_NETLIST ?= $(BUILD)/final/final.odb
+CLOCK_DEF ?= $(BUILD)/final/final.def
+.PHONY: scan-shift xcheck-rtl xcheck-netlist clock-report checks tools-present signoff
+scan-shift: $(SCAN_NETLIST)
+	$(SCAN_SHIFT) $(SCAN_NETLIST) $(BUILD)/place/chains.tsv $(CHECKS)/scan
+xcheck-rtl:
+	$(XCHECK) $(CHECKS)/xcheck_rtl rtl $(RTL)
+xcheck-netlist: $(BUILD)/synth/synth.v
+	$(XCHECK) $(CHECKS)/xcheck_synth netlist $<
+clock-report: $(CLOCK_DEF)
+	mkdir -p $(CHECKS)/clock
+	for corner in slow fast; do CORNER=$$corner SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_$$corner.log 2>&1 || { tail -5 $(CHECKS)/clock_$$corner.log; exit 1; }; done
+checks: scan-shift xcheck-rtl xcheck-netlist clock-report
+
+# SIGN-OFF
+# Every stage from a clean build to GDS, the whole sign-off run, then the project's own checks.
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks
+
+tools-present:
+	@for command in $(REQUIRED_COMMANDS); do command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; done
+
+# PICTURE
+picture: $(BUILD)/place/place.png
+$(BUILD)/place/place.png: $(BUILD)/place/place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/place.def PICTURE_PNG=$@ openroad -exit -no_splash flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -20 $(BUILD)/place/picture.log; exit 1; }
+
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/eco

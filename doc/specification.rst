@@ -170,3 +170,64 @@ RSBUF            sky130_sram_1kbyte_1rw1r_32x256_8 RM_IHPSG13_2P_256x32_c2_bm_bi
 Bank 0 is FS0 and FS1, bank 1 is FS2 and FS3, 1,024 words each. A word holds two carrier-symbols: sample address a = carrier x S + symbol is word a / 2 of the bank, bits 15:0 for even a and 31:16 for odd a, each half {q, i}. EQ holds estimate set 0 at words 0 to 71 and set 1 at words 128 to 199, word carrier of the set.
 
 The SRAM Liberty of sky130 is typical only, so every timing figure on an SRAM pin is an estimate under a 10% derate.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs every unit but the register ring. ``ring_clk`` runs the ring's shift register, its registers and counters, and is asynchronous to ``clk``. Each reset passes through a three-flop reset synchronizer in its own domain, on assertion as well as on release: the second flop resets the port registers synchronously and the third resets the logic behind them asynchronously, one edge later. The configuration and status crossings are described in the interface note. Every signal that crosses enters its domain through a two-flop synchronizer, or is held data qualified by one.
+
+The equalizer, the SOVA, the RS decoder and the re-estimator each have one ``clock_gate`` (sky130_fd_sc_hd__sdlclkp) for their idle state, with ``scan_en`` as its test enable. A gate is open while CONTROL.gate_enable is 0, and otherwise while its unit is busy:
+
+- the equalizer and the SOVA from the cycle of ``pass_start`` to the cycle of their ``done`` pulse,
+- the RS decoder from ``pass_start`` to its ``pass_done``, and also while the SOVA is busy, so that it never misses a bit,
+- the re-estimator while ``estimate_select`` is high.
+
+The busy flags are registers on the free clock in the top, and ``pass_start`` opens the gates for the edge that takes it. Like the other CONTROL fields, gate_enable is copied only while no block decodes. The equalizer, the SOVA and the RS decoder have two clock inputs: ``clk`` for their memory wrappers, so SRAM clock pins and capture registers are never gated, and ``gated_clk`` for their other registers. Every gated register resets asynchronously from ``logic_rst_n``, so a closed gate never holds off a reset. EQ's port 0 request registers also stay on ``clk``, because descriptor and re-estimator writes arrive while the equalizer is idle. The frame store has no gate, because it takes samples and descriptors whenever they are offered.
+
+====== ============================== ========= ==========
+Mode   Case analysis                  clk       ring_clk
+====== ============================== ========= ==========
+func   scan_en = 0, test_mode = 0     12.5 ns   50 ns
+shift  scan_en = 1, test_mode = 1     40 ns     40 ns
+====== ============================== ========= ==========
+
+Scan is full: every flop becomes a scan flop after the floorplan. Eight chains are stitched by placement. Chains 0 to 6 hold ``clk`` flops and chain 7 holds the ring domain, so no chain crosses clocks, and no chain ends on the first stage of a synchronizer. In test mode each reset synchronizer is bypassed by its reset pin.
+
+Latency budget
+--------------
+
+The bound is 45,000 cycles from a block's last sample to its last byte, for a full 8PSK block of 2,048 carrier-symbols (3,072 trellis steps) over three passes, with the MAC always ready and the descriptor delivered before the last sample. A BPSK block needs about 20,000 cycles and a QPSK block about 32,000, so the full 8PSK block binds.
+
+================================================================ ========
+Item                                                             Cycles
+================================================================ ========
+three pass bodies, 3,072 steps at 4 cycles                       36,864
+SOVA flush of the final window, three times at 300               900
+RS decoding of the last codeword, three times at 600             1,800
+re-encoding and estimation walk with pipeline, twice at 1,400    2,800
+output of the last codeword                                      255
+margin                                                           2,381
+================================================================ ========
+
+The unit benches measured a SOVA flush of at most 288 cycles and a re-estimation of 1,237 cycles for 72 x 28 8PSK. The workload run of the testbench measures the whole bound.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle sized for 45% utilization of the core less the keep-out. Macros take most of it, so the floorplan follows the data flow between them.
+
+- Two macro rows, each inset from its die edge by a logic band, with a centre band between them. The north row is FS2, FS3, DIFF0 and SURV, flipped (MX). The south row is FS0, FS1, DIFF1 and RSBUF, unrotated (R0).
+- Read ports (port 1) face the centre band, where the equalizer, traceback and RS decoder capture them. Port 0 faces the outer bands. Its paths have the full period and reach the centre through the side channels.
+- DIFF0 and DIFF1 stand one above the other with the ACS array between them, so the difference writes of every cycle run the same distance. SURV is beside DIFF0.
+- EQ is an island in the centre band.
+- The SOVA sits away from the fuse-bank corner. RSBUF sits above the keep-out, with the output stage on the east edge above it.
+- Macros are never rotated, so their met4 pins stay on horizontal edges. Channels are at least 60 um wide, with soft placement blockages in channels under 100 um.
+- The keep-out is a placement and routing blockage on every layer, 300 x 300 um at the south-east corner of the die, for the AFE trim fuse bank.
+- Pins: ``sample_*`` and ``descriptor_*`` on the west edge, ``byte_*`` and ``status_*`` on the east edge, the ring, clocks, resets and scan pins on the north edge.
+
+Power grid and clock tree
+-------------------------
+
+Signals route on met1 to met4. The grid is met1 rails, met4 vertical straps and met5 horizontal straps, with met5 straps crossing every macro to join its met4 supply pins. The grid stops at the keep-out, with a strap along each of its two inner edges. Supplies enter at the block's met5 pins. The static drop limit is 3% on each rail, with 4 mW for each SRAM.
+
+The clock tree of ``clk`` balances the SRAM clock pins to the register sinks within 200 ps. ``ring_clk`` has its own small tree, and ``scan_en`` a buffer tree.

@@ -14,6 +14,7 @@ KEEPOUT = 300.0
 CHANNEL = 60.0
 SOFT_BELOW = 100.0
 EQ_CHANNEL = 70.0
+EQ_EAST_CHANNEL = 150.0
 NORTH_BAND_MIN = 100.0
 ROW_HEIGHT = 2.72
 SITE_WIDTH = 0.46
@@ -168,7 +169,8 @@ def place_macros(die, core, roles, sizes):
     gap_east = columns["DIFF1"]
     south_top = max(placed[role][1] + (large_h if role.startswith("FS") else small_h) for role in ("FS0", "FS1", "DIFF1", "RSBUF"))
     north_bottom = min(placed[role][1] for role in ("FS2", "FS3", "DIFF0", "SURV"))
-    eq_x = snap((gap_west + gap_east - small_w) / 2)
+    # EQ keeps a wide channel to the DIFF column, whose ACS array routes west past it.
+    eq_x = snap(min((gap_west + gap_east - small_w) / 2, gap_east - EQ_EAST_CHANNEL - small_w))
     eq_bottom = (south_top + north_bottom - small_h) / 2
     placed["EQ"] = (eq_x, top_up(eq_bottom, small_h), "R0")
 

@@ -8,7 +8,13 @@ buffer_ports
 # GLOBAL PLACEMENT
 # conb_1 next to some cells breaks the poly rule npc.2, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density 0.5
+# The placer judges congestion from global routes, so it sees the router's layer cuts. The ACS array between the DIFF macros needs the room.
+set_routing_layers -signal met1-met4 -clock met1-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.1
+global_placement -timing_driven -routability_driven -density 0.5
 
 estimate_parasitics -placement
 report_stage global

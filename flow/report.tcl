@@ -31,3 +31,32 @@ proc report_stage {name} {
   close $channel
   puts $summary
 }
+
+# Clock arrival at each SRAM clock pin against the mean of the registers of its clock, which must lie within 200 ps.
+proc report_macro_clocks {name} {
+  set channel [open $::env(STAGE_OUT)/$name.rpt w]
+  set worst 0.0
+  foreach clock {clk ring_clk} {
+    set register_pins {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock] -filter "is_clock==1"] {
+      lappend register_pins [get_property $pin arrival_max_rise]
+    }
+    if {![llength $register_pins]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$register_pins] / [llength $register_pins]}]
+    puts $channel [format "%s: %d register clock pins, arrival mean %.3f min %.3f max %.3f" $clock [llength $register_pins] \
+      $mean [tcl::mathfunc::min {*}$register_pins] [tcl::mathfunc::max {*}$register_pins]]
+    foreach pin [get_pins {*u_macro/clk0 *u_macro/clk1}] {
+      if {[get_name [get_property $pin clocks]] ne $clock} {
+        continue
+      }
+      set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+      set worst [expr {max($worst, abs($offset))}]
+      puts $channel [format "  %-60s %+.3f" [get_full_name $pin] $offset]
+    }
+  }
+  puts $channel [format "worst SRAM clock offset %.3f ns" $worst]
+  close $channel
+  puts [format "%s: worst SRAM clock offset %.3f ns" $name $worst]
+}

@@ -1,0 +1,89 @@
+{
+ "top": "iliamna_fec",
+ "files": [
+  "rtl/block_control.sv",
+  "rtl/channel_estimator.sv",
+  "rtl/deinterleave_walk.sv",
+  "rtl/descriptor_parser.sv",
+  "rtl/equalizer.sv",
+  "rtl/estimate_divider.sv",
+  "rtl/estimate_solver.sv",
+  "rtl/frame_store.sv",
+  "rtl/gf_multiply.sv",
+  "rtl/gf_scale.sv",
+  "rtl/gf_square.sv",
+  "rtl/iliamna_fec.sv",
+  "rtl/interleaver_walk.sv",
+  "rtl/output_stage.sv",
+  "rtl/reencoder.sv",
+  "rtl/reestimator.sv",
+  "rtl/register_ring.sv",
+  "rtl/ring_core_bridge.sv",
+  "rtl/rs_decoder.sv",
+  "rtl/rs_engine.sv",
+  "rtl/rs_input.sv",
+  "rtl/rs_output.sv",
+  "rtl/sample_writer.sv",
+  "rtl/skid_buffer.sv",
+  "rtl/soft_demapper.sv",
+  "rtl/sova_acs_array.sv",
+  "rtl/sova_acs_unit.sv",
+  "rtl/sova_best_state.sv",
+  "rtl/sova_decoder.sv",
+  "rtl/sova_memory_writer.sv",
+  "rtl/sova_output_buffer.sv",
+  "rtl/sova_traceback.sv",
+  "rtl/ihp/clock_gate.sv",
+  "rtl/ihp/memory_256x32.sv",
+  "rtl/ihp/memory_512x32.sv",
+  "rtl/ihp/reset_synchronizer.sv",
+  "rtl/ihp/synchronizer.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 8.695,
+   "target_ns": 8.695
+  },
+  {
+   "port": "ring_clk",
+   "period_ns": 50.0,
+   "target_ns": 50.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "ring_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": null,
+ "spec": "doc/specification.rst",
+ "model": null,
+ "macros": [
+  "RM_IHPSG13_2P_512x32_c2_bm_bist",
+  "RM_IHPSG13_2P_256x32_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/ihp.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
