@@ -1,6 +1,7 @@
 // Equalizer and soft demapper that delivers the LLR pairs of a pass in code order.
 module equalizer (
-  input  logic        clk,
+  input  logic        clk,        // free clock of EQ and its port 0 requests
+  input  logic        gated_clk,
   input  logic        rst_n,
 
   input  logic        start,
@@ -57,7 +58,7 @@ module equalizer (
   assign issue = running && walk_ready && bits_left != 13'd0 && (!issue_first || reserved_pairs < 4'(Depth));
   assign pop = llr_valid && llr_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       done <= 1'b0;
@@ -85,7 +86,7 @@ module equalizer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved_pairs <= 4'd0;
     end else if (start) begin
@@ -96,7 +97,7 @@ module equalizer (
   end
 
   interleaver_walk u_walk (
-    .clk              (clk),
+    .clk              (gated_clk),
     .rst_n            (rst_n),
     .start            (start),
     .advance          (issue),
@@ -116,7 +117,7 @@ module equalizer (
   logic [11:0] position_symbol;
   logic [1:0]  position_bit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       position_valid <= 1'b0;
       position_carrier <= 7'd0;
@@ -141,7 +142,7 @@ module equalizer (
 
   assign sample_address = 11'(position_carrier * block_symbols) + position_symbol[10:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       fs_read_enable <= 1'b0;
       fs_read_address <= 10'd0;
@@ -169,7 +170,7 @@ module equalizer (
   logic       data_half;
   logic [1:0] data_bit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_valid <= 1'b0;
       wait_half <= 1'b0;
@@ -199,7 +200,7 @@ module equalizer (
 
   assign sample_half = data_half ? fs_read_data[31:16] : fs_read_data[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       point_valid <= 1'b0;
     end else begin
@@ -207,7 +208,7 @@ module equalizer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (data_valid) begin
       point_i <= sample_half[7:0];
       point_q <= sample_half[15:8];
@@ -223,7 +224,7 @@ module equalizer (
   logic [5:0] demapped_llr;
 
   soft_demapper u_demapper (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .point_valid (point_valid),
     .sample_i    (point_i),
@@ -243,7 +244,7 @@ module equalizer (
 
   assign push = demapped_valid && second_bit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       second_bit <= 1'b0;
       first_llr <= 6'd0;
@@ -267,7 +268,7 @@ module equalizer (
 
   assign pair_count_next = pair_count + 4'(push) - 4'(pop);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
@@ -290,7 +291,7 @@ module equalizer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (push) begin
       pair_store[write_pointer] <= {demapped_llr, first_llr};
     end
@@ -301,6 +302,7 @@ module equalizer (
 
   // EQ PORT 0
   // The estimator's write goes first. Both request sets are registered after the choice, so the estimator's requests reach the memory one cycle after they leave its registers.
+  // This stage runs on the free clock because descriptor and estimator writes arrive while the walk's clock is stopped.
   logic        estimate_write;
   logic        eq_p0_enable;
   logic        eq_p0_write;
@@ -355,7 +357,7 @@ module equalizer (
   );
 
   // A new pass starts only after the previous one is done.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst_n) begin
       assert (!(start && running))
         else $error("equalizer: start while a pass runs");

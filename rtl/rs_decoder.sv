@@ -1,6 +1,7 @@
 // Reed-Solomon errors-and-erasures decoder with its block buffer RSBUF.
 module rs_decoder (
-  input  logic        clk,
+  input  logic        clk,        // free clock of RSBUF
+  input  logic        gated_clk,
   input  logic        rst_n,
 
   input  logic        start,
@@ -52,7 +53,7 @@ module rs_decoder (
   logic         take;
 
   rs_input u_input (
-    .clk              (clk),
+    .clk              (gated_clk),
     .rst_n            (rst_n),
     .start            (start),
     .block_length0    (block_length0),
@@ -92,7 +93,7 @@ module rs_decoder (
   logic [31:0]  p1_rdata;
 
   rs_engine u_engine (
-    .clk             (clk),
+    .clk             (gated_clk),
     .rst_n           (rst_n),
     .block_rs_code   (block_rs_code),
     .block_length0   (block_length0),
@@ -146,7 +147,7 @@ module rs_decoder (
   assign launch = eligible & ~output_busy;
   assign codeword_failed = {second & ~kept[1], ~kept[0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_active <= 1'b0;
       pass_done <= 1'b0;
@@ -211,7 +212,7 @@ module rs_decoder (
                           launch_failed ? 5'd0 : count[next_output[0]], block_pass, launch_failed};
 
   rs_output u_output (
-    .clk           (clk),
+    .clk           (gated_clk),
     .rst_n         (rst_n),
     .block_start   (block_start),
     .block_seed    (block_seed),
@@ -251,7 +252,7 @@ module rs_decoder (
   assign engine_read_grant = engine_read_want;
   assign output_read_grant = output_read_want & ~engine_read_want;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       p0_enable <= 1'b0;
       p0_write <= 1'b0;
@@ -305,7 +306,7 @@ module rs_decoder (
     .p1_rdata   (p1_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst_n) begin
       assert (!(estimate_select && own_p1_enable))
         else $error("rs_decoder: RSBUF read while the re-estimator owns port 1");

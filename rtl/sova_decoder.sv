@@ -2,7 +2,8 @@
 module sova_decoder #(
   parameter int ACS_UNITS = 16
 ) (
-  input  logic        clk,
+  input  logic        clk,        // free clock of SURV, DIFF0 and DIFF1
+  input  logic        gated_clk,
   input  logic        rst_n,
   input  logic        start,
   output logic        done,
@@ -61,7 +62,7 @@ module sova_decoder #(
   sova_acs_array #(
     .ACS_UNITS (ACS_UNITS)
   ) u_acs_array (
-    .clk             (clk),
+    .clk             (gated_clk),
     .rst_n           (rst_n),
     .start           (start),
     .block_steps     (block_steps),
@@ -90,7 +91,7 @@ module sova_decoder #(
   logic        write_word;
 
   sova_memory_writer u_memory_writer (
-    .clk             (clk),
+    .clk             (gated_clk),
     .rst_n           (rst_n),
     .start           (start),
     .diff_shift      (config_diff_shift),
@@ -119,7 +120,7 @@ module sova_decoder #(
   assign segment_search = step_done && (step_done_index[4:0] == 5'd15) && (step_done_index >= 12'd79);
 
   sova_best_state u_best_state (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .search      (segment_search),
     .search_step (step_done_index),
@@ -141,7 +142,7 @@ module sova_decoder #(
   logic [11:0] decoded_limit;
 
   sova_traceback u_traceback (
-    .clk              (clk),
+    .clk              (gated_clk),
     .rst_n            (rst_n),
     .start            (start),
     .block_steps      (block_steps),
@@ -166,7 +167,7 @@ module sova_decoder #(
   );
 
   sova_output_buffer u_output_buffer (
-    .clk              (clk),
+    .clk              (gated_clk),
     .rst_n            (rst_n),
     .start            (start),
     .block_steps      (block_steps),
@@ -295,7 +296,7 @@ module sova_decoder #(
   assign surv_newest = write_surv ? write_index : surv_complete - 13'd1;
   assign diff_newest = write_diff ? write_index : diff_complete - 13'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       surv_complete <= '0;
       diff_complete <= '0;
@@ -312,7 +313,7 @@ module sova_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst_n && !estimate_select) begin
       if (read_surv) begin
         assert ((read_index < surv_complete) && (surv_newest - read_index < 13'd256))

@@ -60,7 +60,9 @@ Ports
 ======================== ==== ====== ===================================================
 Port                     Dir  Width  Function
 ======================== ==== ====== ===================================================
-clk, rst_n               in   1      core clock and logic reset
+clk                      in   1      free core clock, for EQ and its port 0 requests
+gated_clk                in   1      the unit's gated clock, for every other register
+rst_n                    in   1      core logic reset
 start                    in   1      start of a pass
 done                     out  1      the pass's last pair was taken
 block_modulation         in   2      m

@@ -102,7 +102,9 @@ Ports
 =============================== ==== ===== ================================================
 Port                            Dir  Width Function
 =============================== ==== ===== ================================================
-clk, rst_n                      in   1     core clock and reset
+clk                             in   1     free core clock, for RSBUF only
+gated_clk                       in   1     the unit's gated clock, for every other register
+rst_n                           in   1     core logic reset
 start                           in   1     pass start pulse
 block_start                     in   1     block start pulse, with start of pass 1
 block_rs_code                   in   1     0 t = 8, 1 t = 4

@@ -114,7 +114,8 @@ Ports
 =========================== ==== ===== ==================================================
 Port                        Dir  Width Function
 =========================== ==== ===== ==================================================
-clk                         in   1     core clock
+clk                         in   1     free core clock, for SURV, DIFF0 and DIFF1 only
+gated_clk                   in   1     the unit's gated clock, for every other register
 rst_n                       in   1     core logic reset
 start                       in   1     pulse, starts a pass and resets the metrics
 done                        out  1     pulse, the pass's last bit has been output

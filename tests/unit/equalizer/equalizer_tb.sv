@@ -7,8 +7,11 @@ module equalizer_tb;
   // CLOCK AND RESET
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic gated_clk;
 
   always #6.25 clk = ~clk;
+
+  assign gated_clk = clk;
 
   // DEVICE UNDER TEST
   logic        start = 1'b0;

@@ -48,6 +48,7 @@ module rs_decoder_tb;
 
   rs_decoder dut (
     .clk                       (clk),
+    .gated_clk                 (clk),
     .rst_n                     (rst_n),
     .start                     (start),
     .block_start               (block_start),

@@ -34,6 +34,7 @@ module tb_sova;
     .ACS_UNITS (16)
   ) dut (
     .clk                       (clk),
+    .gated_clk                 (clk),
     .rst_n                     (rst_n),
     .start                     (start),
     .done                      (done),
