@@ -1,0 +1,58 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 01
+     - stand-in top with the real ports and the nine memories
+     - detailed placement
+     - -0.441
+     - -15.4
+     - 0.064
+     - not routed
+     - not routed
+     - 5.67
+     - `01_flow_bring_up.rst`
+   * - 02
+     - first full RTL, 49,443 cells
+     - detailed placement
+     - 0.148
+     - 0
+     - 0.066
+     - not routed
+     - not routed
+     - 6.08
+     - `02_first_synthesis.rst`
+   * - 03
+     - full RTL, EQ 34.5 um from the DIFF column
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 208% peak at the EQ/DIFF0 corner
+     - not routed
+     - 6.08
+     - `03_routing_congestion.rst`
+   * - 04
+     - full RTL, EQ channel 150 um
+     - GDS; sign-off slack, clocks, electrical, antenna, routing
+     - 0.483 (sign-off)
+     - 0
+     - 0.111 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `03_routing_congestion.rst`
