@@ -6,7 +6,9 @@ import re
 import sys
 
 # TARGETS
-UTILIZATION = (0.40, 0.70)
+# The die is sized for 45% of the core less the keep-out; taps, buffers and the tree may add a few points once placed.
+PLANNED_UTILIZATION = (0.445, 0.455)
+UTILIZATION = (0.44, 0.55)
 KEEPOUT = 300.0
 TOP_LAYER = 4
 PIN_SIDES = {
@@ -129,6 +131,9 @@ def main():
     utilization = area / usable
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         fail(f"utilization {utilization:.3f} outside {UTILIZATION[0]} to {UTILIZATION[1]}")
+    planned = plan.get("planned_utilization")
+    if planned is None or not PLANNED_UTILIZATION[0] <= planned <= PLANNED_UTILIZATION[1]:
+        fail(f"planned utilization {planned} outside {PLANNED_UTILIZATION[0]} to {PLANNED_UTILIZATION[1]}")
 
     # KEEP-OUT
     if abs((keepout[2] - keepout[0]) - KEEPOUT) > GRID or abs((keepout[3] - keepout[1]) - KEEPOUT) > GRID:
