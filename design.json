@@ -68,10 +68,10 @@
   "top": "iliamna_fec_tb",
   "files": [
    "tb/case_pkg.sv",
-   "tb/port_checker.sv",
-   "tb/mac_model.sv",
    "tb/demodulator_driver.sv",
+   "tb/mac_model.sv",
    "tb/ring_master.sv",
+   "tb/port_checker.sv",
    "tb/iliamna_fec_tb.sv"
   ],
   "inc": [],
@@ -82,14 +82,15 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=modulation",
+   "+test=qpsk",
    "+test=psk8",
-   "+test=decode_errors",
+   "+test=estimator",
+   "+test=failing",
    "+test=framing",
-   "+test=backpressure",
+   "+test=backpressure +seed=1",
+   "+test=backpressure +seed=2",
    "+test=core_reset",
    "+test=ring_reset",
-   "+test=control_reset",
    "+test=registers"
   ]
  },

@@ -19,7 +19,7 @@ First review
      - high
      - The interleaver permutes coded bits, not carrier-symbols, so the bits of one 8PSK point come from different rows and columns and often from different codewords. Per-point demapping in code order and per-codeword re-estimation cannot work.
      - The equalizer demaps per coded bit, with two frame store and two EQ reads per step. RSBUF holds the whole block. Between passes the block is re-encoded into SURV, DIFF0 and DIFF1 and the estimator walks the frame store carrier by carrier, gathering bits from six read ports.
-     - Model cases for 8PSK 72 x 28 and QPSK (LLR order and decoded bytes); RTL against the model on both: ``+test=psk8``, ``+test=modulation``; equalizer unit bench.
+     - Model cases for 8PSK 72 x 28 and QPSK (LLR order and decoded bytes); RTL against the model on both: ``+test=psk8``, ``+test=qpsk``; equalizer unit bench.
    * - R2
      - high
      - With 4-bit differences DIFF0 and DIFF1 hold 64 steps, and the traceback schedule reads differences that are already overwritten.
@@ -44,7 +44,7 @@ First review
      - high
      - After a reset of one side, the configuration toggle and its edge detector can disagree, so the core runs on defaults, copies defaults in mid-block, or double-counts a status word.
      - Each side loads its edge detector from its synchronizer output when its reset ends. The core asks for a fresh copy after its reset. The ring's reset reaches the core as a synchronized level, and the core keeps its copy and counts undelivered status words.
-     - ``+test=ring_reset`` and ``+test=control_reset``: resets after one and after two CONTROL writes, ring held in reset across a block; register ring unit bench.
+     - ``+test=ring_reset`` and ``+test=core_reset``: resets after one and after two CONTROL writes, ring held in reset across a block; register ring unit bench.
    * - R7
      - medium
      - Butterfly j reads old states 2j and 2j+1 and writes j and j + 32, so over four cycles a later group reads states already overwritten.
@@ -54,12 +54,12 @@ First review
      - medium
      - Estimator sums kept in EQ overflow for few carriers, and a one-cycle read-modify-write on one carrier reads stale sums or collides on one address.
      - Sums are kept in registers during a carrier-major walk and written once per carrier. EQ holds only estimates. Every memory wrapper asserts that its ports never meet on one address in a cycle.
-     - Re-estimator unit bench on 1 x 2,048, 2-carrier and 3-carrier 8PSK blocks; ``+test=psk8`` (estimator cases); the wrapper assertion in every run.
+     - Re-estimator unit bench on 1 x 2,048, 2-carrier and 3-carrier 8PSK blocks; ``+test=estimator``; the wrapper assertion in every run.
    * - R9
      - medium
      - With 17 weak bytes on RS(255,239), erasing all 17 fails a codeword that errors-only decoding corrects. A failed codeword used as pilots biases the next estimates.
      - More weak bytes than 2t fall back to errors-only decoding. Points with any bit from a failed codeword, or from the six steps after it, are skipped by the estimator.
-     - RS unit bench: 17 weak bytes with 3 errors on RS(255,239) and 9 weak bytes with 1 error on RS(255,247); re-estimator unit bench with a failed codeword; ``+test=decode_errors``.
+     - RS unit bench: 17 weak bytes with 3 errors on RS(255,239) and 9 weak bytes with 1 error on RS(255,247); re-estimator unit bench with a failed codeword; ``+test=failing``.
    * - R10
      - medium
      - With ``byte_ready`` registered at the pin, a rising ready transfers a byte that the output register still holds, so the MAC takes it twice.

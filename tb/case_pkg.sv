@@ -387,6 +387,7 @@ package case_pkg;
     int samples_accepted[int];
     longint last_sample_cycle[int];     // transfer of the block's final sample
     longint penultimate_sample_cycle[int];
+    longint first_descriptor_cycle[int];
 
     function new();
       next_tag = 1;
@@ -415,6 +416,17 @@ package case_pkg;
       foreach (block.samples[i]) begin
         sample_words.push_back(block.samples[i]);
         sample_tags.push_back(tag);
+      end
+      return tag;
+    endfunction
+
+    // Descriptor words with no run of samples behind them
+    function int push_stray_words(logic [31:0] words[$]);
+      int tag;
+      tag = new_block(words.size(), 0);
+      foreach (words[i]) begin
+        descriptor_words.push_back(words[i]);
+        descriptor_tags.push_back(tag);
       end
       return tag;
     endfunction
@@ -449,10 +461,13 @@ package case_pkg;
       return 1;
     endfunction
 
-    function void descriptor_taken();
+    function void descriptor_taken(longint cycle);
       int tag;
       tag = descriptor_tags.pop_front();
       void'(descriptor_words.pop_front());
+      if (descriptor_accepted[tag] == 0) begin
+        first_descriptor_cycle[tag] = cycle;
+      end
       descriptor_accepted[tag]++;
       descriptor_left[tag]--;
     endfunction

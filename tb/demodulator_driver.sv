@@ -52,7 +52,7 @@ module demodulator_driver
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (descriptor_valid && descriptor_ready) begin
-      words.descriptor_taken();
+      words.descriptor_taken(cycle);
     end
     if (!descriptor_valid || descriptor_ready) begin
       descriptor_valid <= 0;

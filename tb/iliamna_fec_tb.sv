@@ -381,6 +381,7 @@ module iliamna_fec_tb;
     ring_rst_n = 1;
     ring_control = CONTROL_DEFAULT;
     mark_ring_reset(mac.statuses - ring_down_statuses);
+    mac.quiet_until = cycle + mac.settling;
   endtask
 
   task automatic ring_reset();
@@ -496,6 +497,10 @@ module iliamna_fec_tb;
         fail($sformatf("last sample of block tag %0d taken at cycle %0d, before block tag %0d ended at %0d", tag + 1,
                        demodulator.words.last_sample_cycle[tag + 1], tag, mac.last_byte_cycle[tag]));
       end
+      if (demodulator.words.first_descriptor_cycle[tag + 1] <= demodulator.words.last_sample_cycle[tag]) begin
+        fail($sformatf("descriptor of block tag %0d taken at cycle %0d while block tag %0d's descriptor was pending", tag + 1,
+                       demodulator.words.first_descriptor_cycle[tag + 1], tag));
+      end
       if (full_rate && demodulator.words.penultimate_sample_cycle[tag + 1] >= mac.last_byte_cycle[tag]) begin
         fail($sformatf("samples of block tag %0d were not taken while block tag %0d decoded", tag + 1, tag));
       end
@@ -564,7 +569,7 @@ module iliamna_fec_tb;
     int tag;
     int count;
     longint worst;
-    watchdog_cycles = 220000;
+    watchdog_cycles = cycle + 220000;
     power_on();
     write_control(CONTROL_FIXED);
     wait_cycles(100);
@@ -588,7 +593,7 @@ module iliamna_fec_tb;
   endtask
 
   task automatic run_cases(string cases[$]);
-    watchdog_cycles = 380000;
+    watchdog_cycles = cycle + 380000;
     power_on();
     mac.ready_mode = READY_SPACED;
     demodulator.words.overlap = 1;
@@ -601,11 +606,30 @@ module iliamna_fec_tb;
     check_counters();
   endtask
 
+  // Stray descriptor words come first: an estimate word, a lone header B, a
+  // header A whose header B comes after an estimate word, and a header with
+  // three of its estimate words. None of them makes a descriptor. Then a
+  // descriptor of 0 carriers, complete after header B, takes a lone sample
+  // and drops it as invalid.
   task automatic run_framing();
-    watchdog_cycles = 200000;
+    fec_block first;
+    fec_block empty;
+    logic [31:0] stray[$];
+    int tag;
+    watchdog_cycles = cycle + 200000;
     power_on();
     mac.ready_mode = READY_SPACED;
     demodulator.words.overlap = 0;
+    first = block_of("framing", 1);
+    stray = '{32'h0000_1234, first.descriptor[1], first.descriptor[0], first.descriptor[2], first.descriptor[1],
+              first.descriptor[3], first.descriptor[0], first.descriptor[1], first.descriptor[2], first.descriptor[3],
+              first.descriptor[4]};
+    tag = demodulator.words.push_stray_words(stray);
+    empty = new("no carriers");
+    empty.descriptor = '{{first.descriptor[0][31:9], 7'd0, first.descriptor[0][1:0]}, first.descriptor[1]};
+    empty.samples = '{24'h800000};
+    empty.status = '{dropped_status(REASON_INVALID)};
+    send(empty, tag);
     send_case("framing");
     wait_done(150000);
     void'(report_latencies(0));
@@ -615,7 +639,7 @@ module iliamna_fec_tb;
   task automatic run_backpressure();
     int seed;
     string cases[$];
-    watchdog_cycles = 250000;
+    watchdog_cycles = cycle + 250000;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -644,7 +668,7 @@ module iliamna_fec_tb;
     int tag;
     int other;
     string cases[$];
-    watchdog_cycles = 200000;
+    watchdog_cycles = cycle + 200000;
     cases = '{"bpsk_small", "qpsk", "rs247", "estimator", "psk8_full"};
     cheap = find_block(cases, 0, 0, 1, 0, 16);
     wide = find_block(cases, 0, 31, 1, 0, 0);
@@ -708,7 +732,7 @@ module iliamna_fec_tb;
     int first;
     longint baseline;
     string cases[$];
-    watchdog_cycles = 250000;
+    watchdog_cycles = cycle + 250000;
     cases = '{"bpsk_small", "qpsk", "rs247"};
     cheap = find_block(cases, 0, 0, 3, 1, 0);
     $display("block: %s", cheap.name);
@@ -784,7 +808,7 @@ module iliamna_fec_tb;
     int first;
     longint baseline;
     string cases[$];
-    watchdog_cycles = 250000;
+    watchdog_cycles = cycle + 250000;
     cases = '{"bpsk_small", "qpsk", "rs247"};
     cheap = find_block(cases, 0, 0, 3, 1, 0);
     $display("block: %s", cheap.name);
@@ -849,7 +873,7 @@ module iliamna_fec_tb;
     string cases[$];
     logic [15:0] value;
     logic [7:0] unlisted[6];
-    watchdog_cycles = 150000;
+    watchdog_cycles = cycle + 150000;
     cases = '{"bpsk_small", "qpsk", "rs247"};
     cheap = find_block(cases, 0, 0, 1, 0, 0);
     $display("block: %s", cheap.name);
@@ -917,6 +941,20 @@ module iliamna_fec_tb;
     if (value == 0) begin
       fail("CODEWORDS did not count");
     end
+
+    // Test mode, where each reset pin bypasses its synchronizer
+    $display("resets in test mode");
+    test_mode = 1;
+    port_check.synchronized = 0;
+    wait_cycles(4);
+    core_reset(LAUNCH_NONE, null, tag);
+    ring_reset();
+    ring_check(ADDRESS_CONTROL, CONTROL_DEFAULT);
+    send(cheap, tag);
+    wait_done(60000);
+    check_counters();
+    test_mode = 0;
+    port_check.synchronized = 1;
   endtask
 
   // TEST SELECTION
@@ -938,8 +976,8 @@ module iliamna_fec_tb;
       test = "workload";
     end
     $display("test %s", test);
-    if (!(test inside {"workload", "modulation", "psk8", "decode_errors", "framing", "backpressure", "core_reset",
-                       "ring_reset", "control_reset", "registers"})) begin
+    if (!(test inside {"workload", "qpsk", "psk8", "estimator", "failing", "framing", "backpressure", "core_reset",
+                       "ring_reset", "registers"})) begin
       fail($sformatf("unknown test %s", test));
       finish_run();
     end
@@ -969,7 +1007,7 @@ module iliamna_fec_tb;
 
   initial begin
     #1;
-    if (test == "modulation") begin
+    if (test == "qpsk") begin
       run_cases('{"bpsk_small", "qpsk", "rs247"});
       finish_run();
     end
@@ -978,14 +1016,22 @@ module iliamna_fec_tb;
   initial begin
     #1;
     if (test == "psk8") begin
-      run_cases('{"psk8_full", "estimator"});
+      run_cases('{"psk8_full"});
       finish_run();
     end
   end
 
   initial begin
     #1;
-    if (test == "decode_errors") begin
+    if (test == "estimator") begin
+      run_cases('{"estimator"});
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "failing") begin
       run_cases('{"failing", "weak_bytes"});
       finish_run();
     end
@@ -1011,6 +1057,7 @@ module iliamna_fec_tb;
     #1;
     if (test == "core_reset") begin
       run_core_reset();
+      run_control_reset();
       finish_run();
     end
   end
@@ -1019,14 +1066,6 @@ module iliamna_fec_tb;
     #1;
     if (test == "ring_reset") begin
       run_ring_reset();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #1;
-    if (test == "control_reset") begin
-      run_control_reset();
       finish_run();
     end
   end

@@ -24,6 +24,8 @@ module mac_model
   bit byte_hold;
   bit status_hold;
   int spacing;                        // cycles between status words in spaced mode
+  int settling;                       // cycles without a transfer after a reset in spaced mode
+  longint quiet_until;
   logic [31:0] random_state;
 
   // COUNTS
@@ -49,6 +51,8 @@ module mac_model
     byte_hold = 0;
     status_hold = 0;
     spacing = 64;
+    settling = 400;
+    quiet_until = 0;
     random_state = 32'h7a5c_31e9;
     state = STATE_IDLE;
     byte_index = 0;
@@ -85,6 +89,7 @@ module mac_model
     byte_index = 0;
     codeword_bytes = 0;
     last_status_cycle = cycle;
+    quiet_until = cycle + settling;
     owed.expect_status({KIND_ABORT, 14'd0}, 0);
   endfunction
 
@@ -180,7 +185,7 @@ module mac_model
         status_next = random_bit();
       end
       READY_SPACED: begin
-        status_next = cycle - last_status_cycle >= spacing;
+        status_next = cycle - last_status_cycle >= spacing && cycle >= quiet_until;
         byte_next = state == STATE_CODEWORD || status_next;
       end
       default: begin

@@ -19,6 +19,7 @@ module port_checker
 );
 
   bit enabled;                        // set once the first reset has acted
+  bit synchronized;                   // resets pass the synchronizers, so ports stay closed after the release
   int reset_edges;                    // edges seen with rst_n low
   int release_edges;                  // edges seen with rst_n high since the last reset
   int quiet_edges;                    // edges since rst_n was last seen low
@@ -35,6 +36,7 @@ module port_checker
 
   initial begin
     enabled = 0;
+    synchronized = 1;
     reset_edges = 0;
     release_edges = 0;
     quiet_edges = 0;
@@ -62,7 +64,7 @@ module port_checker
     if (enabled) begin
       // PORTS CLOSED IN RESET
       // Two synchronizer stages and the port register give three edges of grace.
-      if (reset_edges >= 4 || (rst_n && release_edges <= 2)) begin
+      if (reset_edges >= 4 || (synchronized && rst_n && release_edges <= 2)) begin
         if (sample_ready) fail("sample_ready high while the core is in reset");
         if (descriptor_ready) fail("descriptor_ready high while the core is in reset");
         if (byte_valid) fail("byte_valid high while the core is in reset");
