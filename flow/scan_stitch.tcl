@@ -37,7 +37,8 @@ foreach inst [$block getInsts] {
     error "scan stitch: [$inst getName] is clocked from '$clock'"
   }
   dict lappend domains $clock $inst
-  if {[string match *u_stage1 [$inst getName]]} {
+  # Synchronizer wrappers name their first flop stage1; synthesis may add a suffix after a dollar sign.
+  if {[regexp {(^|\.)stage1(\$.*)?$} [$inst getName]]} {
     lappend first_stages [$inst getName]
   }
 }

@@ -13,6 +13,7 @@ module iliamna_fec_tb;
   localparam logic [15:0] CONTROL_FIXED = 16'h0069;         // fixed_passes on
   localparam logic [15:0] CONTROL_FIXED_UNGATED = 16'h0029; // fixed_passes on, gate_enable off
   localparam int LATENCY_LIMIT = 45000;
+  localparam int LOST_LIMIT = 255;                // the core's lost count saturates here
 
   // CLOCKS
 
@@ -185,6 +186,7 @@ module iliamna_fec_tb;
   int base_dropped;
   int base_statuses;
   int lost_expected;
+  bit lost_overrun;                   // status words were taken faster than the crossing
   int ring_down_statuses;
 
   // CASES
@@ -390,12 +392,15 @@ module iliamna_fec_tb;
     ring_reset_release();
   endtask
 
+  // Words taken while the ring is down all wait for one request, so their
+  // count saturates.
   function automatic void mark_ring_reset(int lost);
     base_codewords = mac.codewords;
     base_failed = mac.failed;
     base_dropped = mac.dropped;
     base_statuses = mac.statuses;
-    lost_expected = lost;
+    lost_expected = (lost > LOST_LIMIT) ? LOST_LIMIT : lost;
+    lost_overrun = 0;
   endfunction
 
   // TRAFFIC
@@ -511,6 +516,9 @@ module iliamna_fec_tb;
 
   task automatic check_counters();
     logic [15:0] value;
+    logic [15:0] codewords;
+    logic [15:0] failed;
+    logic [15:0] dropped;
     logic [15:0] lost;
     logic [15:0] last_status;
     ring_post(1'b0, ADDRESS_ID, 16'd0);
@@ -522,28 +530,63 @@ module iliamna_fec_tb;
     ring_post(1'b0, ADDRESS_LAST_STATUS, 16'd0);
     ring_collect(ring_frames::make(1'b0, OWN_NODE, ADDRESS_ID, 16'd0, 1'b0), 1, 1, 16'h1fec, value);
     ring_collect(ring_frames::make(1'b0, OWN_NODE, ADDRESS_CONTROL, 16'd0, 1'b0), 1, 1, ring_control, value);
-    ring_collect(ring_frames::make(1'b0, OWN_NODE, ADDRESS_CODEWORDS, 16'd0, 1'b0), 1, 1,
-                 16'(mac.codewords - base_codewords), value);
-    ring_collect(ring_frames::make(1'b0, OWN_NODE, ADDRESS_FAILED, 16'd0, 1'b0), 1, 1, 16'(mac.failed - base_failed),
-                 value);
-    ring_collect(ring_frames::make(1'b0, OWN_NODE, ADDRESS_DROPPED, 16'd0, 1'b0), 1, 1,
-                 16'(mac.dropped - base_dropped), value);
+    ring_collect(ring_frames::make(1'b0, OWN_NODE, ADDRESS_CODEWORDS, 16'd0, 1'b0), 1, 0, 16'd0, codewords);
+    ring_collect(ring_frames::make(1'b0, OWN_NODE, ADDRESS_FAILED, 16'd0, 1'b0), 1, 0, 16'd0, failed);
+    ring_collect(ring_frames::make(1'b0, OWN_NODE, ADDRESS_DROPPED, 16'd0, 1'b0), 1, 0, 16'd0, dropped);
     ring_collect(ring_frames::make(1'b0, OWN_NODE, ADDRESS_LOST, 16'd0, 1'b0), 1, 0, 16'd0, lost);
     ring_collect(ring_frames::make(1'b0, OWN_NODE, ADDRESS_LAST_STATUS, 16'd0, 1'b0), 1, 0, 16'd0, last_status);
 
+    // Words taken faster than the crossing may be lost, so the counters can
+    // then only be bounded by the words taken.
+    if (lost_overrun) begin
+      check_at_most(ADDRESS_CODEWORDS, codewords, mac.codewords - base_codewords);
+      check_at_most(ADDRESS_FAILED, failed, mac.failed - base_failed);
+      check_at_most(ADDRESS_DROPPED, dropped, mac.dropped - base_dropped);
+    end else begin
+      ring_frames::check_value(ADDRESS_CODEWORDS, codewords, 16'(mac.codewords - base_codewords));
+      ring_frames::check_value(ADDRESS_FAILED, failed, 16'(mac.failed - base_failed));
+      ring_frames::check_value(ADDRESS_DROPPED, dropped, 16'(mac.dropped - base_dropped));
+    end
+
     // An abort word meets the crossing just after a core reset and may be
     // counted as lost, so LOST is only bounded from above by the aborts.
-    if (lost < lost_expected || lost > lost_expected + mac.aborts) begin
+    if (lost_overrun) begin
+      if (lost <= lost_expected) begin
+        fail($sformatf("LOST reads %0d after status words faster than the crossing, expected more than %0d", lost,
+                       lost_expected));
+      end
+    end else if (lost < lost_expected || lost > lost_expected + mac.aborts) begin
       fail($sformatf("LOST reads %0d, expected %0d to %0d", lost, lost_expected, lost_expected + mac.aborts));
     end
+    check_balance(codewords, dropped, lost);
     if (mac.statuses == base_statuses) begin
       if (last_status != 0) fail($sformatf("LAST_STATUS reads 0x%04h with no status word since the ring reset", last_status));
     end else if (mac.last_status[15:14] != KIND_ABORT && last_status != mac.last_status) begin
       fail($sformatf("LAST_STATUS reads 0x%04h, expected 0x%04h", last_status, mac.last_status));
     end
     $display("counters: %0d codewords, %0d failed, %0d dropped, %0d lost since the ring reset, %0d aborts in all",
-             mac.codewords - base_codewords, mac.failed - base_failed, mac.dropped - base_dropped, lost, mac.aborts);
+             codewords, failed, dropped, lost, mac.aborts);
   endtask
+
+  function automatic void check_at_most(logic [7:0] address, logic [15:0] value, int limit);
+    if (int'(value) > limit) begin
+      fail($sformatf("ring register 0x%02h reads %0d, more than the %0d words taken", address, value, limit));
+    end
+  endfunction
+
+  // Every word taken since the ring's reset is counted once, in CODEWORDS,
+  // DROPPED or LOST, except an abort that reached the ring, which no counter
+  // takes. An abort's count may also fall on either side of the reset.
+  function automatic void check_balance(logic [15:0] codewords, logic [15:0] dropped, logic [15:0] lost);
+    int taken;
+    int counted;
+    taken = mac.statuses - base_statuses;
+    counted = int'(codewords) + int'(dropped) + int'(lost) - lost_expected;
+    if (counted < taken - mac.aborts || counted > taken + mac.aborts) begin
+      fail($sformatf("CODEWORDS, DROPPED and LOST count %0d status words against %0d taken since the ring reset (%0d aborts)",
+                     counted, taken, mac.aborts));
+    end
+  endfunction
 
   // With fixed_passes a block that decodes in pass 1 still runs to its pass
   // limit, so its occupancy grows to about pass_limit times the baseline.
@@ -603,6 +646,32 @@ module iliamna_fec_tb;
     wait_done(300000);
     void'(report_latencies(0));
     check_hold_off(0);
+    check_counters();
+  endtask
+
+  // A descriptor of 72 estimate words arrives while the re-estimator writes
+  // its own set of EQ, so some of its words must wait for a write cycle. The
+  // first block needs a second pass. Its first pass ends some 300 cycles
+  // after 4 cycles a trellis step, and the estimates after it write EQ every
+  // 14 cycles for about 1,000 cycles, so the descriptor goes in the middle.
+  task automatic run_estimate_meeting();
+    fec_block first;
+    fec_block next;
+    int tag;
+    longint steps;
+    first = block_of("psk8_full", 2);
+    next = block_of("psk8_full", 0);
+    if (first.passes < 2 || next.carriers != 72) begin
+      fail($sformatf("%s and %s do not fit the descriptor test", first.name, next.name));
+    end
+    $display("descriptor of %s during the estimates of %s", next.name, first.name);
+    wait_done(60000);
+    send(first, tag);
+    wait_started(tag, 60000);
+    steps = first.carriers * first.symbols * first.modulation / 2;
+    wait_cycles(4 * steps + 1200);
+    send(next, tag);
+    wait_done(100000);
     check_counters();
   endtask
 
@@ -788,10 +857,14 @@ module iliamna_fec_tb;
     check_fixed(first + 2, baseline, 0, "write after the second ring reset");
     check_counters();
 
-    // Across a whole block
+    // Across a whole block, and more status words than the lost count holds
     ring_reset_assert();
     send(cheap, tag);
     wait_done(60000);
+    mac.ready_mode = READY_ALWAYS;
+    repeat (LOST_LIMIT + 45) send_lone_sample(tag);
+    wait_done(60000);
+    mac.ready_mode = READY_SPACED;
     wait_cycles(20);
     ring_reset_release();
     ring_check(ADDRESS_ID, 16'h1fec);
@@ -942,6 +1015,21 @@ module iliamna_fec_tb;
       fail("CODEWORDS did not count");
     end
 
+    // Status words faster than the crossing. The lone samples close while
+    // the block decodes, so their dropped words fill the queue and leave
+    // back to back behind its codewords. The spaced word after them carries
+    // the lost count.
+    $display("status words faster than the crossing");
+    mac.ready_mode = READY_ALWAYS;
+    send(cheap, tag);
+    repeat (12) send_lone_sample(tag);
+    wait_done(60000);
+    mac.ready_mode = READY_SPACED;
+    send_lone_sample(tag);
+    wait_done(60000);
+    lost_overrun = 1;
+    check_counters();
+
     // Test mode, where each reset pin bypasses its synchronizer
     $display("resets in test mode");
     test_mode = 1;
@@ -971,6 +1059,7 @@ module iliamna_fec_tb;
     base_dropped = 0;
     base_statuses = 0;
     lost_expected = 0;
+    lost_overrun = 0;
     ring_down_statuses = 0;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
@@ -1017,6 +1106,7 @@ module iliamna_fec_tb;
     #1;
     if (test == "psk8") begin
       run_cases('{"psk8_full"});
+      run_estimate_meeting();
       finish_run();
     end
   end
