@@ -19,6 +19,9 @@ config = options.lefdef_config
 # LEF paths are given whole, since the technology's own ones count from the DEF's folder.
 config.lef_files = lef_files
 config.read_lef_with_def = False
+# Blockages are layout directives, not shapes: the layer map puts the keep-out's contact blockage on the mcon drawing layer.
+config.produce_blockages = False
+config.produce_placement_blockages = False
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
