@@ -34,7 +34,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn scan place cts groute route final gds eco ihp-synth equiv ci picture clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route final gds eco ihp-synth equiv ci picture handoff clean-flow FORCE
 all: gds
 
 # VIEWS
@@ -122,22 +122,25 @@ $(BUILD)/final/inputs.sha: $(BUILD)/route/route.odb FORCE
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
 	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/route/route.odb STAGE_OUT=$(@D) $(PNR) flow/fill.tcl > $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; exit 1; }
 
-# GDS
-gds: $(BUILD)/final/final.gds
-$(BUILD)/final/gds.sha: $(BUILD)/final/final.odb FORCE
-	$(call stamp,$(BUILD)/final/final.def flow/stream.py $(SRAM_LEFS))
-$(BUILD)/final/final.gds: $(BUILD)/final/gds.sha
-	klayout -zz -rd def_file=$(BUILD)/final/final.def -rd out=$@ -rd tech_lef=$(TECH_LEF) -rd cell_lef=$(CELL_LEF) \
-	  -rd macro_lefs="$(SRAM_LEFS)" -rd layer_map=$(PLATFORM)/sky130hd.lyt \
-	  -rd gds="$(PLATFORM)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -r flow/stream.py > $(BUILD)/final/stream.log 2>&1 || { tail -30 $(BUILD)/final/stream.log; exit 1; }
+# ELECTRICAL ECO
+# The routed layout is extracted with the kit's slow-corner rules, and each driver of a net still over its slew limit is
+# upsized in a scripted ECO round on the final database. With nothing to mend the round only copies the layout.
+ECO_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+eco: $(BUILD)/eco/eco.odb
+$(BUILD)/eco/inputs.sha: $(BUILD)/final/final.odb FORCE
+	$(call stamp,$< flow/eco_electrical.tcl flow/eco.tcl flow/open.tcl flow/report.tcl $(SDC_FILES) $(ECO_RULES))
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
+	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/final/final.odb STAGE_OUT=$(@D) ECO_EDITS=$(@D)/edits.tcl RCX_RULES=$(ECO_RULES) $(PNR) flow/eco_electrical.tcl > $(@D)/find.log 2>&1 || { tail -30 $(@D)/find.log; exit 1; }
+	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/final/final.odb STAGE_OUT=$(@D) ECO_EDITS=$(@D)/edits.tcl $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
 
-# ECO
-# ECO_EDITS names a Tcl file of edits on the routed database; the result goes beside the final one and replaces nothing.
-ECO_EDITS ?=
-eco: $(BUILD)/final/final.odb
-	@test -n "$(ECO_EDITS)" || { echo "eco: set ECO_EDITS to a file of edits"; exit 1; }
-	mkdir -p $(BUILD)/eco
-	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/final/final.odb STAGE_OUT=$(BUILD)/eco ECO_EDITS=$(ECO_EDITS) $(PNR) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -30 $(BUILD)/eco/eco.log; exit 1; }
+# GDS
+gds: $(BUILD)/eco/eco.gds
+$(BUILD)/eco/gds.sha: $(BUILD)/eco/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco/eco.def flow/stream.py $(SRAM_LEFS))
+$(BUILD)/eco/eco.gds: $(BUILD)/eco/gds.sha
+	klayout -zz -rd def_file=$(BUILD)/eco/eco.def -rd out=$@ -rd tech_lef=$(TECH_LEF) -rd cell_lef=$(CELL_LEF) \
+	  -rd macro_lefs="$(SRAM_LEFS)" -rd layer_map=$(PLATFORM)/sky130hd.lyt \
+	  -rd gds="$(PLATFORM)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -r flow/stream.py > $(BUILD)/eco/stream.log 2>&1 || { tail -30 $(BUILD)/eco/stream.log; exit 1; }
 
 # IHP REFERENCE
 # The same RTL with the IHP wrappers, synthesized at the slow corner only.
@@ -190,8 +193,8 @@ ci:
 # PROJECT CHECKS
 # Scan shift, reset X check and clock report: what the sign-off command does not measure.
 CHECKS := $(BUILD)/checks
-SCAN_NETLIST ?= $(BUILD)/final/final.odb
-CLOCK_DEF ?= $(BUILD)/final/final.def
+SCAN_NETLIST ?= $(BUILD)/eco/eco.odb
+CLOCK_DEF ?= $(BUILD)/eco/eco.def
 .PHONY: scan-shift xcheck-rtl xcheck-netlist clock-report checks tools-present signoff
 scan-shift: $(SCAN_NETLIST)
 	$(SCAN_SHIFT) $(SCAN_NETLIST) $(BUILD)/place/chains.tsv $(CHECKS)/scan
@@ -220,3 +223,56 @@ $(BUILD)/place/place.png: $(BUILD)/place/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/eco
+
+# HAND-OFF
+# Views for chip integration from the final routed database and the IHP netlist. This section never rebuilds its inputs, and stops when one is missing.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_DB := $(BUILD)/eco/eco.odb
+HANDOFF_GDS := $(BUILD)/eco/eco.gds
+IHP_NETLIST := $(BUILD)/ihp/synth/synth.v
+RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+SLOW_CORNER := ss_100C_1v60
+FAST_CORNER := ff_n40C_1v95
+CORNER_LIB_$(SLOW_CORNER) := $(SLOW_LIB)
+CORNER_LIB_$(FAST_CORNER) := $(FAST_LIB)
+CORNER_RULES_$(SLOW_CORNER) := $(RCX_RULES).max.calibre
+CORNER_RULES_$(FAST_CORNER) := $(RCX_RULES).min.calibre
+HANDOFF_INPUTS := $(HANDOFF_DB) $(HANDOFF_GDS) $(IHP_NETLIST) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(RCX_RULES).max.calibre $(RCX_RULES).min.calibre
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .pg.v .func.sdc .shift.sdc .$(SLOW_CORNER).spef .$(FAST_CORNER).spef .$(SLOW_CORNER).lib .$(FAST_CORNER).lib) \
+  $(HANDOFF)/ihp/$(TOP).v
+HANDOFF_RUN = STAGE_IN=$(HANDOFF_DB) STAGE_OUT=$(HANDOFF) $(PNR)
+
+handoff: $(HANDOFF)/SHA256SUMS
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
+	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^) > $(@F)
+	@cat $@
+
+$(HANDOFF_WORK)/inputs.sha: FORCE
+	@for file in $(HANDOFF_INPUTS); do test -s $$file || { echo "handoff: $$file is missing (make gds and make ihp-synth build the inputs)"; exit 1; }; done
+	$(call stamp,$(HANDOFF_INPUTS) $(wildcard flow/handoff_*.tcl) $(SDC_FILES))
+
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_WORK)/inputs.sha
+	cp $(HANDOFF_GDS) $@
+
+$(HANDOFF)/ihp/$(TOP).v: $(HANDOFF_WORK)/inputs.sha
+	mkdir -p $(@D)
+	cp $(IHP_NETLIST) $@
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v &: $(HANDOFF_WORK)/inputs.sha
+	$(HANDOFF_RUN) flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
+
+$(HANDOFF)/$(TOP).%.spef: $(HANDOFF_WORK)/inputs.sha
+	CORNER=$* EXTRACTION_RULES=$(CORNER_RULES_$*) $(HANDOFF_RUN) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spef_$*.log; exit 1; }
+
+# Each mode's SDC is written with its port budgets resolved against the routed clock trees, so it needs neither these scripts nor the sign-off helper.
+$(HANDOFF)/$(TOP).%.sdc: constraints/%.sdc $(HANDOFF)/$(TOP).$(SLOW_CORNER).spef $(HANDOFF)/$(TOP).$(FAST_CORNER).spef
+	MODE=$* SDC=$< $(HANDOFF_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	@grep 'handoff:' $(HANDOFF_WORK)/sdc_$*.log
+
+$(HANDOFF_WORK)/$(TOP).func.sdc: $(HANDOFF)/$(TOP).func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/$(TOP).%.lib: $(HANDOFF)/$(TOP).%.spef $(HANDOFF_WORK)/$(TOP).func.sdc
+	CORNER=$* CORNER_LIB=$(CORNER_LIB_$*) MODEL_SDC=$(HANDOFF_WORK)/$(TOP).func.sdc $(HANDOFF_RUN) flow/handoff_liberty.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
+	@grep 'handoff:' $(HANDOFF_WORK)/lib_$*.log

@@ -64,9 +64,38 @@
    "sync": false
   }
  ],
- "bench": null,
+ "bench": {
+  "top": "iliamna_fec_tb",
+  "files": [
+   "tb/case_pkg.sv",
+   "tb/demodulator_driver.sv",
+   "tb/mac_model.sv",
+   "tb/ring_master.sv",
+   "tb/port_checker.sv",
+   "tb/iliamna_fec_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload",
+   "+test=qpsk",
+   "+test=psk8",
+   "+test=estimator",
+   "+test=failing",
+   "+test=framing",
+   "+test=backpressure +seed=1",
+   "+test=backpressure +seed=2",
+   "+test=core_reset",
+   "+test=ring_reset",
+   "+test=registers"
+  ]
+ },
  "spec": "doc/specification.rst",
- "model": null,
+ "model": "model/iliamna_fec.py",
  "macros": [
   "RM_IHPSG13_2P_512x32_c2_bm_bist",
   "RM_IHPSG13_2P_256x32_c2_bm_bist"

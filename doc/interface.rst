@@ -192,7 +192,7 @@ Configuration and status crossings
 
 Every write to CONTROL toggles an update flag in the ring domain. When the synchronised flag changes, the core copies CONTROL. The copy is applied at the next block boundary. A write and the core's copy are otherwise free in order: a block uses the CONTROL value whose copy completed before the block started decoding.
 
-Each status word the core outputs is sent to the ring by a request and acknowledge toggle pair and updates CODEWORDS, FAILED, DROPPED and LAST_STATUS. A status word that finds the previous request still open is not sent, and the core counts it. The count is sent with the next request and added to LOST.
+Each status word the core outputs is sent to the ring by a request and acknowledge toggle pair and updates CODEWORDS, FAILED, DROPPED and LAST_STATUS. A status word that finds the previous request still open is not sent, and the core counts it. The count is sent with the next request and added to LOST. A status word output while the crossing is not yet active after a core reset (the abort word, usually) is held and sent once it is, even if a ring reset comes in between, so LAST_STATUS can show an abort word taken before the ring's reset.
 
 Resets
 ------

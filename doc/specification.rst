@@ -219,11 +219,32 @@ The die is a 3:2 rectangle sized for 45% utilization of the core less the keep-o
 - Two macro rows, each inset from its die edge by a logic band, with a centre band between them. The north row is FS2, FS3, DIFF0 and SURV, flipped (MX). The south row is FS0, FS1, DIFF1 and RSBUF, unrotated (R0).
 - Read ports (port 1) face the centre band, where the equalizer, traceback and RS decoder capture them. Port 0 faces the outer bands. Its paths have the full period and reach the centre through the side channels.
 - DIFF0 and DIFF1 stand one above the other with the ACS array between them, so the difference writes of every cycle run the same distance. SURV is beside DIFF0.
-- EQ is an island in the centre band.
+- EQ is an island in the centre band. It keeps a 150 um channel to the DIFF column on its east side, where the equalizer, the ACS array and the traceback cross, and 66 to 72 um channels towards FS1 and FS3.
 - The SOVA sits away from the fuse-bank corner. RSBUF sits above the keep-out, with the output stage on the east edge above it.
 - Macros are never rotated, so their met4 pins stay on horizontal edges. Channels are at least 60 um wide, with soft placement blockages in channels under 100 um.
 - The keep-out is a placement and routing blockage on every layer, 300 x 300 um at the south-east corner of the die, for the AFE trim fuse bank.
 - Pins: ``sample_*`` and ``descriptor_*`` on the west edge, ``byte_*`` and ``status_*`` on the east edge, the ring, clocks, resets and scan pins on the north edge.
+
+Outline
+~~~~~~~
+
+The outline was fixed at RTL freeze from the synthesized area of commit bc2ea29: 49,867 standard cells of 491,719 um2 and nine macros of 2,091,717 um2. Utilization counts cells, taps and macros over the core less the keep-out. Taps stand one in each 28 um of a row, a share s = 0.46 / 28 = 1.64% of the row area that macros do not cover.
+
+- The core less the keep-out must be (491,719 + 2,091,717 x (1 - s)) / (0.45 - s) = 5,879,243 um2.
+- The keep-out takes 289.88 x 289.12 um = 83,810 um2 of the core, so the core needs 5,963,053 um2.
+- Core margins are 10.12 um (22 sites) and 10.88 um (4 rows). With a 3:2 die, the height is 2 x 10.88 + 732 rows of 2.72 um = 2,012.8 um, and the width 1.5 times that, 3,019.2 um.
+
+============================== =========================
+Figure                         Value
+============================== =========================
+die                            3,019.2 x 2,012.8 um, 6,077,046 um2
+core                           (10.12, 10.88) to (3,008.86, 2,001.92) um, 2,998.74 x 1,991.04 um
+keep-out                       (2,719.2, 0) to (3,019.2, 300) um
+core less keep-out             5,886,801 um2
+planned utilization            44.94%
+============================== =========================
+
+Rows are whole, so the planned utilization lands just under 45%. The floorplan script keeps these 732 rows from now on and reports the utilization that later netlists give.
 
 Power grid and clock tree
 -------------------------

@@ -13,6 +13,9 @@ detailed_route -output_drc $::env(STAGE_OUT)/route_drc.rpt -bottom_routing_layer
 set antennas [check_antennas -report_file $::env(STAGE_OUT)/antenna.rpt]
 if {$antennas > 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+  # The antenna repair can put repeaters on long nets after the last slew repair, so their inputs are repaired here.
+  estimate_parasitics -placement
+  repair_design -slew_margin 40 -cap_margin 40
   detailed_placement
   detailed_route -output_drc $::env(STAGE_OUT)/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
   set antennas [check_antennas -report_file $::env(STAGE_OUT)/antenna.rpt]

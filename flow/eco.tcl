@@ -21,6 +21,13 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 source $::env(ECO_EDITS)
+# Resized cells may now overlap a neighbour, so they alone are free to move.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
@@ -52,6 +59,8 @@ global_route -end_incremental
 detailed_route -output_drc $::env(STAGE_OUT)/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
 # FILL
+# The padding kept conb_1 cells apart while cells moved; the fill may abut them.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose

@@ -6,6 +6,9 @@ import sys
 
 # SIZES AND MARGINS
 UTILIZATION = 0.45
+# The outline was fixed at RTL freeze: 732 rows give the 3019.2 x 2012.8 um die that solve_die found for the
+# synthesized area of commit bc2ea29. Later runs keep it and report the utilization it then gives.
+FROZEN_ROWS = 732
 ASPECT = 1.5
 # Core margins are whole sites and rows, so the rows start exactly at the core's corner.
 MARGIN_X = 10.12
@@ -119,6 +122,10 @@ def solve_die(cell_area, macro_area):
     c = 4 * MARGIN_X * MARGIN_Y - core_area
     height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
     rows = math.ceil((height - 2 * MARGIN_Y) / ROW_HEIGHT)
+    return outline(rows)
+
+
+def outline(rows):
     die_height = snap(2 * MARGIN_Y + rows * ROW_HEIGHT)
     die_width = snap(ASPECT * die_height, 0.01)
     sites = math.floor((die_width - 2 * MARGIN_X) / SITE_WIDTH)
@@ -244,7 +251,8 @@ def main():
     cell_area = sum(sizes[m][0] * sizes[m][1] for _, m in instances if classes.get(m) == "CORE")
     macro_area = sum(sizes[m][0] * sizes[m][1] for _, m in instances if classes.get(m) == "BLOCK")
     roles = assign_roles(instances)
-    die, core = solve_die(cell_area, macro_area)
+    sized_die, _ = solve_die(cell_area, macro_area)
+    die, core = outline(FROZEN_ROWS)
     keepout = [snap(die[2] - KEEPOUT), 0.0, die[2], KEEPOUT]
     macros = place_macros(die, core, roles, sizes)
     plan = {
@@ -261,7 +269,8 @@ def main():
     with open(args.json, "w") as out:
         json.dump(plan, out, indent=1)
     print(f"floorplan: {plan['cells']} cells of {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-          f"die {die[2]} x {die[3]} um, planned utilization {plan['planned_utilization']:.3f}")
+          f"die {die[2]} x {die[3]} um, planned utilization {plan['planned_utilization']:.3f}; "
+          f"the area alone would size the die at {sized_die[2]} x {sized_die[3]} um")
 
 
 if __name__ == "__main__":

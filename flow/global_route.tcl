@@ -30,8 +30,8 @@ puts "global route: $congested gcell edges over their cut capacity"
 # ANTENNAS AND TIMING
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 estimate_parasitics -global_routing
-# Routed wires run longer than their global routes, and the router's antenna cure adds buffers later, so slew and capacitance keep a fifth in hand.
-repair_design -slew_margin 20 -cap_margin 20
+# Sign-off extracts with the kit's rules, which read long nets slower than these estimates, so slew and capacitance keep 40% in hand.
+repair_design -slew_margin 40 -cap_margin 40
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -11,8 +11,8 @@ sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/synth/synth.v"
-def = "build/final/final.def"
-gds = "build/final/final.gds"
+def = "build/eco/eco.def"
+gds = "build/eco/eco.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

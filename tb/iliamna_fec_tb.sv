@@ -559,8 +559,11 @@ module iliamna_fec_tb;
       fail($sformatf("LOST reads %0d, expected %0d to %0d", lost, lost_expected, lost_expected + mac.aborts));
     end
     check_balance(codewords, dropped, lost);
+    // An abort word taken before the ring's reset may still wait in the crossing and arrive after it.
     if (mac.statuses == base_statuses) begin
-      if (last_status != 0) fail($sformatf("LAST_STATUS reads 0x%04h with no status word since the ring reset", last_status));
+      if (last_status != 0 && last_status[15:14] != KIND_ABORT) begin
+        fail($sformatf("LAST_STATUS reads 0x%04h with no status word since the ring reset", last_status));
+      end
     end else if (mac.last_status[15:14] != KIND_ABORT && last_status != mac.last_status) begin
       fail($sformatf("LAST_STATUS reads 0x%04h, expected 0x%04h", last_status, mac.last_status));
     end

@@ -1,0 +1,71 @@
+source flow/open.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ELECTRICAL REPAIR
+# The flow repairs slew on estimated parasitics, and the kit's extraction rules read a few long nets slower. The routed
+# layout is extracted with those rules in this session of its own, since extraction drops the router's patches, and the
+# driver of each net whose load still sees too slow a slew is upsized by an edit that the ECO round applies.
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(STAGE_OUT)/eco_slow.spef
+write_spef $spef
+read_spef -corner slow $spef
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The next drive strength of the same function, or none where the library has no larger one.
+proc larger_master {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib_cell [get_lib_cells */${stem}*] {
+    set name [get_property $lib_cell name]
+    if {[regexp "^[string map {. \\.} $stem](\[0-9\]+)\$" $name -> other] && $other > $size} {
+      if {$best eq "" || $other < $best_size} {
+        set best $name
+        set best_size $other
+      }
+    }
+  }
+  return $best
+}
+
+set violators [slew_violators]
+puts "eco: [llength $violators] pins over their slew limit"
+set edits [open $::env(ECO_EDITS) w]
+set upsized {}
+foreach pin_name $violators {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set name [get_property $inst full_name]
+    if {$name in $upsized} {
+      continue
+    }
+    set master [get_property $inst ref_name]
+    set larger [larger_master $master]
+    if {$larger eq ""} {
+      puts "eco: $name ($master) has no larger size"
+      continue
+    }
+    puts $edits "replace_cell [list $name] $larger"
+    lappend upsized $name
+    puts "eco: $name $master -> $larger for $pin_name"
+  }
+}
+close $edits
