@@ -178,7 +178,7 @@ SIGNOFF_CONFIG ?= signoff/iliamna_fec.toml
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --geometry $(BUILD)/floorplan/geometry.json --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 ci:
 	$(MAKE) place
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/place/place.odb STAGE_OUT=$(BUILD)/place $(PNR) flow/checks.tcl > $(BUILD)/place/checks.log 2>&1 || { tail -30 $(BUILD)/place/checks.log; exit 1; }
 	test -s $(BUILD)/place/checks.log && ! grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/place/checks.log
 	$(FLOORPLAN_CHECK) --def $(BUILD)/place/place.def --chains $(BUILD)/place/chains.tsv --flow flow/*.tcl
@@ -204,13 +204,19 @@ xcheck-netlist: $(BUILD)/synth/synth.v
 	$(XCHECK) $(CHECKS)/xcheck_synth netlist $<
 clock-report: $(CLOCK_DEF)
 	mkdir -p $(CHECKS)/clock
-	for corner in slow fast; do CORNER=$$corner SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_$$corner.log 2>&1 || { tail -5 $(CHECKS)/clock_$$corner.log; exit 1; }; done
+	CORNER=slow RCX_RULES=$(RCX_RULES_SLOW) SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_slow.log 2>&1 || { tail -5 $(CHECKS)/clock_slow.log; exit 1; }
+	CORNER=fast RCX_RULES=$(RCX_RULES_FAST) SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_fast.log 2>&1 || { tail -5 $(CHECKS)/clock_fast.log; exit 1; }
 checks: scan-shift xcheck-rtl xcheck-netlist clock-report
+RCX_RULES_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # SIGN-OFF
 # Every stage from a clean build to GDS, the whole sign-off run, then the project's own checks.
-signoff: gds
+# The IHP reference is synthesized only: its bench and gate-level runs, and its constraints on the synthesized netlist.
+signoff: gds ihp-synth
 	signoff run $(SIGNOFF_CONFIG)
+	signoff run signoff/iliamna_fec_ihp.toml --only design,bench,gatesim,size --out build/signoff/iliamna_fec_ihp
+	signoff run signoff/iliamna_fec_ihp.toml --early $(BUILD)/ihp/synth/synth.v --out build/signoff/iliamna_fec_ihp.early
 	$(MAKE) checks
 
 tools-present:

@@ -23,7 +23,17 @@ set dbu [$block getDbUnitsPerMicron]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM)/setRC.tcl
-estimate_parasitics -placement
+# A routed layout is extracted with the kit's rules for the corner; a placed one can only be estimated.
+set parasitics "estimated from placement"
+if {[info exists ::env(RCX_RULES)]} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(STAGE_OUT)/clock_$corner.spef
+  read_spef $::env(STAGE_OUT)/clock_$corner.spef
+  set parasitics "extracted with [file tail $::env(RCX_RULES)]"
+} else {
+  estimate_parasitics -placement
+}
 
 # CLOCK NETWORK
 # Buffers, inverters and clock gates are walked through from the port, and every other load with an output is a sink, which must be a clock pin.
@@ -59,8 +69,12 @@ proc clock_network {port} {
         set output [get_pins -quiet -of_objects $cell -filter "lib_pin_name==GCLK"]
       }
       if {[llength $output] == 1} {
-        incr tree_cells
         set next [get_nets -quiet -of_objects $output]
+        # The antenna repair also hangs gates with an open output on long nets as loads; they drive nothing.
+        if {$next eq "NULL"} {
+          continue
+        }
+        incr tree_cells
         if {[llength $next]} {
           dict set depth [get_full_name $next] [expr {$level + 1}]
           lappend nets $next
@@ -81,7 +95,7 @@ set widest_leaf 64
 
 file mkdir $::env(STAGE_OUT)
 set report [open $::env(STAGE_OUT)/clock_$corner.rpt w]
-puts $report "corner $corner, [file tail $::env(STAGE_IN)], parasitics estimated from placement"
+puts $report "corner $corner, [file tail $::env(STAGE_IN)], parasitics $parasitics"
 puts $report "min, mean, max and skew are late arrivals at the sinks in ns, ocv is the latest late less the earliest early arrival"
 puts $report [format "%-9s %6s %5s %5s %6s %7s %7s %7s %7s %7s %7s" clock sinks srams cells levels fanout min mean max skew ocv]
 
