@@ -3,7 +3,7 @@ Integration notes
 
 iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. Its routed netlist holds 55,651 standard cells (fill and taps aside) and nine SRAM macros. It runs its core at 80 MHz and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
 
-Unless a figure names another source, it comes from ``make handoff`` on the routed database in ``build/final`` that the second whole sign-off run reads, whose own flow report gives +0.235 ns of setup slack and +0.105 ns of hold slack. The hand-off run extracts parasitics with the kit's calibre rules (maximum at ss_100C_1v60, minimum at ff_n40C_1v95) and times each corner with the block's own constraints, so these are the flow's timing figures and not sign-off's. Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
+Unless a figure names another source, it comes from ``make handoff`` on the routed database after the electrical ECO (``build/eco``, flow of commit d1ccad4), which is the layout of the third whole sign-off run. The hand-off run extracts parasitics with the kit's calibre rules (maximum at ss_100C_1v60, minimum at ff_n40C_1v95) and times each corner with the block's own constraints, so these are the flow's timing figures and not sign-off's. Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
 
 Outline and pins
 ----------------
@@ -55,26 +55,26 @@ Clocks
 ==========  =============  =========  ==================  =========  ====================
 Clock       Corner         Registers  Insertion (ns)      Mean (ns)  SRAM pins from mean
 ==========  =============  =========  ==================  =========  ====================
-clk         ss_100C_1v60   8,836      4.789 to 5.070      4.940      -0.150 to +0.075 ns
-clk         ff_n40C_1v95   8,836      1.698 to 1.800      1.761      -0.062 to +0.028 ns
-ring_clk    ss_100C_1v60   168        1.577 to 1.634      1.589
-ring_clk    ff_n40C_1v95   168        0.586 to 0.600      0.591
+clk         ss_100C_1v60   8,836      4.833 to 5.089      4.954      -0.121 to +0.090 ns
+clk         ff_n40C_1v95   8,836      1.709 to 1.805      1.765      -0.055 to +0.026 ns
+ring_clk    ss_100C_1v60   168        1.579 to 1.633      1.591
+ring_clk    ff_n40C_1v95   168        0.586 to 0.600      0.592
 ==========  =============  =========  ==================  =========  ====================
 
-Register skew is therefore 0.281 ns on ``clk`` and 0.057 ns on ``ring_clk`` at the slow corner, and 0.101 ns and 0.014 ns at the fast corner. The Liberty views carry the same arrivals as their min and max clock tree paths, so the top can balance its own registers against them.
+Register skew is therefore 0.256 ns on ``clk`` and 0.054 ns on ``ring_clk`` at the slow corner, and 0.096 ns and 0.014 ns at the fast corner. The Liberty views carry the same arrivals as their min and max clock tree paths, so the top can balance its own registers against them.
 
 Port timing
 -----------
 
-Every port budget is counted from the block's mean register clock arrival, not from the clock port. The hand-off SDC fixes this by a reference pin on the register nearest the mean at both corners. A top that times the block against its own clock must therefore give the neighbouring registers about the block's insertion delay (4.94 ns slow, 1.76 ns fast), or the budgets below move by the difference.
+Every port budget is counted from the block's mean register clock arrival, not from the clock port. The hand-off SDC fixes this by a reference pin on the register nearest the mean at both corners. A top that times the block against its own clock must therefore give the neighbouring registers about the block's insertion delay (4.95 ns slow, 1.77 ns fast), or the budgets below move by the difference.
 
 =============  ================================  ======  =======  ================  ==============
 Interface      Ports                             Input   Output   Setup, ss (ns)    Hold, ff (ns)
 =============  ================================  ======  =======  ================  ==============
-demodulator    ``sample_*``, ``descriptor_*``    5.0     5.0      0.725 / 3.768     0.199 / 0.306
-MAC            ``byte_*``, ``status_*``          5.6     5.6      2.186 / 2.777     0.143 / 0.298
-register ring  ``ring_in``, ``ring_out``         20.0    20.0     28.214 / 26.657   0.246 / 0.743
-scan           ``scan_in``, ``scan_out``         5.0     5.6      3.310 / 2.373     0.181 / 0.255
+demodulator    ``sample_*``, ``descriptor_*``    5.0     5.0      0.226 / 3.836     0.190 / 0.312
+MAC            ``byte_*``, ``status_*``          5.6     5.6      2.216 / 2.686     0.138 / 0.296
+register ring  ``ring_in``, ``ring_out``         20.0    20.0     28.208 / 27.004   0.247 / 0.681
+scan           ``scan_in``, ``scan_out``         5.0     5.6      3.270 / 2.972     0.175 / 0.253
 =============  ================================  ======  =======  ================  ==============
 
 Input and output budgets are the external delays in ns that the block allows, min delays are 0, and slack is given as input / output in functional mode. The register ring budget is on ``ring_clk`` (50 ns), and chain 7's scan ports are on ``ring_clk`` with 5.0 and 5.6 ns. Every ready and valid output leaves a register, and ``byte_ready`` and ``status_ready`` reach the load enables of the output registers directly, so the MAC's ready inputs are not registered inside the block. Outputs are timed into 0.02 pF on the MAC side and 0.01 pF elsewhere, and inputs are driven by a sky130_fd_sc_hd__buf_4.
@@ -103,12 +103,12 @@ func    scan_en = 0, test_mode = 0      12.5 ns   50 ns       as in the port tab
 shift   scan_en = 1, test_mode = 1      40 ns     40 ns       10 ns in and out on every port
 ======  ==============================  ========  ==========  ====================================
 
-In shift mode the worst setup slack was 3.815 ns (ss) and the worst hold slack 0.098 ns (ff) in the same run.
+In shift mode the worst setup slack was 3.817 ns (ss) and the worst hold slack 0.096 ns (ff) in the same run.
 
 Hand-off files
 --------------
 
-``make handoff`` writes the views below into ``build/handoff/``, with a SHA256SUMS file over them. It reads the final routed database (``build/final/final.odb`` and ``final.gds``) and the IHP netlist as they stand, never rebuilds them, and stops with a message when one is missing. ``make gds`` and ``make ihp-synth`` build those inputs, and ``BUILD=DIR`` points all three at another build folder.
+``make handoff`` writes the views below into ``build/handoff/``, with a SHA256SUMS file over them. It reads the routed database after the electrical ECO (``build/eco/eco.odb`` and ``eco.gds``) and the IHP netlist as they stand, never rebuilds them, and stops with a message when one is missing. ``make gds`` and ``make ihp-synth`` build those inputs, and ``BUILD=DIR`` points all three at another build folder.
 
 ==========================================  ==================================================================
 File                                        Contents
@@ -134,6 +134,6 @@ Checks of the views
 -------------------
 
 - The abstract LEF was read back on its own (115 pins, an L-shaped obstruction on 8 layers), and both timing views were read back as libraries. Neither was used in a top-level design, so their use at the top is untried.
-- The hand-off netlist, the slow SPEF and the functional SDC were read back into a standalone static timing session without any project script. It gave +0.11 ns of setup slack and +0.40 ns of hold slack at the slow corner, as the hand-off session did.
-- The timing figures above are the flow's static timing on its own extraction. Sign-off extracts and times on its own, and its figures are in the run records.
+- The hand-off netlist, the slow SPEF and the functional SDC of the second whole run's database were read back into a standalone static timing session without any project script. It gave +0.11 ns of setup slack and +0.40 ns of hold slack at the slow corner, as the hand-off session did. This was not repeated on the ECO's database.
+- The timing figures above are the flow's static timing on its own extraction. Sign-off extracts and times on its own, and its figures are in the run records. On the ECO's database the two disagree at the slow corner: the hand-off session reads -0.185 ns of internal setup slack where sign-off reads a positive slack. The cause was not found. The port slacks in the table are positive in both.
 - The static drop of a top-level grid feeding the met5 pins was not analysed. The block's own drop was analysed by sign-off only.

@@ -39,14 +39,14 @@ Every transfer is a valid/ready handshake on the rising edge of its clock: a wor
 Sample word
 -----------
 
-=======  =====  ===========================================================
-Bits     Name   Meaning
-=======  =====  ===========================================================
-7:0      i      in-phase component, two's complement
-15:8     q      quadrature component, two's complement
-22:16    carrier carrier index of this sample, 0 to carriers - 1
-23       last   last sample of the block
-=======  =====  ===========================================================
+=======  =======  ===========================================================
+Bits     Name     Meaning
+=======  =======  ===========================================================
+7:0      i        in-phase component, two's complement
+15:8     q        quadrature component, two's complement
+22:16    carrier  carrier index of this sample, 0 to carriers - 1
+23       last     last sample of the block
+=======  =======  ===========================================================
 
 Samples of a block arrive symbol by symbol, and within a symbol in ascending carrier order. A block therefore has carriers x symbols samples. The sample for carrier c of symbol t is the t-th sample of carrier c.
 

@@ -45,15 +45,21 @@ Mapping
 
 Points are labelled by their bits (b0, b1, b2), b0 taken from the lowest column of the point. The demapper gives each bit a metric that is positive when the bit is more likely 0.
 
-========== ================================= ===================================
-Modulation Points (angle for label)          Metrics of y = (y_re, y_im)
-========== ================================= ===================================
-BPSK       0 deg for 0, 180 deg for 1        m0 = y_re
-QPSK       b0 = 1 if Re < 0, b1 = 1 if Im < 0 m0 = y_re, m1 = y_im
-8PSK       (2n+1) x 22.5 deg, labels 001,    m0 = y_re, m1 = y_im,
-           000, 100, 101, 111, 110, 010, 011 m2 = abs(y_im) - abs(y_re)
-           for n = 0 to 7
-========== ================================= ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - Modulation
+     - Points
+     - Metrics of y = (y_re, y_im)
+   * - BPSK
+     - 0 deg for 0, 180 deg for 1
+     - m0 = y_re
+   * - QPSK
+     - b0 = 1 if Re < 0, b1 = 1 if Im < 0
+     - m0 = y_re, m1 = y_im
+   * - 8PSK
+     - (2n+1) x 22.5 deg for n = 0 to 7, labelled 001, 000, 100, 101, 111, 110, 010, 011
+     - m0 = y_re, m1 = y_im, m2 = abs(y_im) - abs(y_re)
 
 The 8PSK labels are Gray: b0 = 1 for Re < 0, b1 = 1 for Im < 0, b2 = 1 for abs(Re) > abs(Im). These metrics are the max-log LLRs up to a per-bit scale, which the LLR scale absorbs.
 

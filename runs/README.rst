@@ -56,3 +56,43 @@ One row per run that reached a stage worth recording. Slack is in ns at the slow
      - 0
      - 6.08
      - `03_routing_congestion.rst`
+   * - 05
+     - full RTL with unit clock gates (commit 1c9818e)
+     - whole sign-off run
+     - 0.513 (sign-off)
+     - 0
+     - 0.109 (sign-off)
+     - 0
+     - 0 router; 4 kit-deck markers in the keep-out
+     - 6.08
+     - `05_first_signoff.rst`
+   * - 06
+     - commit bc2ea29
+     - whole sign-off run, 28 checks passing
+     - 0.231 (sign-off)
+     - 0
+     - 0.094 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `06_second_signoff.rst`
+   * - 06a
+     - flow of commit d1ccad4 with the electrical ECO
+     - sign-off electrical, slack, routing, antenna, placement
+     - 0.094 (sign-off)
+     - 0
+     - 0.079 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `06_second_signoff.rst`
+   * - 07
+     - commit d1ccad4, RTL freeze
+     - whole sign-off run: SIGNOFF PASS
+     - 0.094 (sign-off)
+     - 0
+     - 0.079 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `07_freeze_signoff.rst`
