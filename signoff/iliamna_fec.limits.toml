@@ -93,3 +93,9 @@ sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 45000
+
+# Outline fixed at RTL freeze: a 3,019.2 by 2,012.8 um die (3:2), 45% utilization of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 6076000
+max = 6078100
