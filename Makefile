@@ -34,7 +34,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn scan place cts groute route final gds eco ihp-synth equiv ci picture handoff clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route final gds eco closure ihp-synth equiv ci picture handoff clean-flow FORCE
 all: gds
 
 # VIEWS
@@ -122,19 +122,45 @@ $(BUILD)/final/inputs.sha: $(BUILD)/route/route.odb FORCE
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
 	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/route/route.odb STAGE_OUT=$(@D) $(PNR) flow/fill.tcl > $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; exit 1; }
 
+# EXTRACTION
+# Routed layouts are extracted as sign-off extracts them: from the DEF, with the kit's rules for the corner and the kit's via
+# resistances. The layout tool's own extractor read 5% more wire capacitance from the same rules, which cost 0.28 ns of slack.
+KIT_TECH_LEF := $(SKY130)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+EXTRACTION_INPUTS := flow/extract.tcl $(KIT_TECH_LEF) $(RCX_RULES).max.calibre $(RCX_RULES).min.calibre $(SRAM_LEFS)
+EXTRACT = /usr/bin/time -a -o $(BUILD)/stages.log -f '$@ %e s %M kB' openroad -no_splash -exit
+define extract
+	DEF=$(1) EXTRACTION_RULES=$(RCX_RULES).$(2).calibre KIT_TECH_LEF=$(KIT_TECH_LEF) SPEF=$(3) $(EXTRACT) flow/extract.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
+
 # ELECTRICAL ECO
-# The routed layout is extracted with the kit's slow-corner rules, and each driver of a net still over its slew limit is
-# upsized in a scripted ECO round on the final database. With nothing to mend the round only copies the layout.
-ECO_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# The routed layout is extracted at the slow corner, and each driver of a net still over its slew limit is upsized in a
+# scripted ECO round on the final database. With nothing to mend the round only copies the layout.
 eco: $(BUILD)/eco/eco.odb
-$(BUILD)/eco/inputs.sha: $(BUILD)/final/final.odb FORCE
-	$(call stamp,$< flow/eco_electrical.tcl flow/eco.tcl flow/open.tcl flow/report.tcl $(SDC_FILES) $(ECO_RULES))
+$(BUILD)/final/extract.sha: $(BUILD)/final/final.odb FORCE
+	$(call stamp,$(BUILD)/final/final.def $(EXTRACTION_INPUTS))
+$(BUILD)/final/final.max.spef: $(BUILD)/final/extract.sha
+	$(call extract,$(BUILD)/final/final.def,max,$@)
+$(BUILD)/eco/inputs.sha: $(BUILD)/final/final.odb $(BUILD)/final/final.max.spef FORCE
+	$(call stamp,$< $(BUILD)/final/final.max.spef flow/eco_electrical.tcl flow/eco.tcl flow/open.tcl $(SDC_FILES))
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
-	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/final/final.odb STAGE_OUT=$(@D) ECO_EDITS=$(@D)/edits.tcl RCX_RULES=$(ECO_RULES) $(PNR) flow/eco_electrical.tcl > $(@D)/find.log 2>&1 || { tail -30 $(@D)/find.log; exit 1; }
+	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/final/final.odb STAGE_OUT=$(@D) ECO_EDITS=$(@D)/edits.tcl SLOW_SPEF=$(BUILD)/final/final.max.spef $(PNR) flow/eco_electrical.tcl > $(@D)/find.log 2>&1 || { tail -30 $(@D)/find.log; exit 1; }
 	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/final/final.odb STAGE_OUT=$(@D) ECO_EDITS=$(@D)/edits.tcl $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
 
+# CLOSURE REPORT
+# Slack of the layout that sign-off reads, with sign-off's extraction and the functional constraints, at both corners.
+closure: $(BUILD)/eco/closure.rpt
+$(BUILD)/eco/extract.sha: $(BUILD)/eco/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco/eco.def $(EXTRACTION_INPUTS))
+$(BUILD)/eco/eco.%.spef: $(BUILD)/eco/extract.sha
+	$(call extract,$(BUILD)/eco/eco.def,$*,$@)
+$(BUILD)/eco/closure.rpt: $(BUILD)/eco/eco.max.spef $(BUILD)/eco/eco.min.spef flow/closure_report.tcl flow/report.tcl $(SDC_FILES)
+	REPORT=closure SDC=$(SDC) SLOW_SPEF=$(BUILD)/eco/eco.max.spef FAST_SPEF=$(BUILD)/eco/eco.min.spef STAGE_IN=$(BUILD)/eco/eco.odb STAGE_OUT=$(@D) \
+	  $(PNR) flow/closure_report.tcl > $(@D)/closure.log 2>&1 || { tail -30 $(@D)/closure.log; exit 1; }
+	@head -1 $@
+
 # GDS
-gds: $(BUILD)/eco/eco.gds
+gds: $(BUILD)/eco/eco.gds $(BUILD)/eco/closure.rpt
 $(BUILD)/eco/gds.sha: $(BUILD)/eco/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco/eco.def flow/stream.py $(SRAM_LEFS))
 $(BUILD)/eco/eco.gds: $(BUILD)/eco/gds.sha
@@ -195,20 +221,20 @@ ci:
 CHECKS := $(BUILD)/checks
 SCAN_NETLIST ?= $(BUILD)/eco/eco.odb
 CLOCK_DEF ?= $(BUILD)/eco/eco.def
-.PHONY: scan-shift xcheck-rtl xcheck-netlist clock-report checks tools-present signoff
+.PHONY: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report checks tools-present signoff
 scan-shift: $(SCAN_NETLIST)
 	$(SCAN_SHIFT) $(SCAN_NETLIST) $(BUILD)/place/chains.tsv $(CHECKS)/scan
 xcheck-rtl:
 	$(XCHECK) $(CHECKS)/xcheck_rtl rtl $(RTL)
 xcheck-netlist: $(BUILD)/synth/synth.v
 	$(XCHECK) $(CHECKS)/xcheck_synth netlist $<
-clock-report: $(CLOCK_DEF)
+xcheck-routed: $(BUILD)/eco/eco.odb
+	$(XCHECK) $(CHECKS)/xcheck_routed netlist $<
+clock-report: $(CLOCK_DEF) $(BUILD)/eco/eco.max.spef $(BUILD)/eco/eco.min.spef
 	mkdir -p $(CHECKS)/clock
-	CORNER=slow RCX_RULES=$(RCX_RULES_SLOW) SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_slow.log 2>&1 || { tail -5 $(CHECKS)/clock_slow.log; exit 1; }
-	CORNER=fast RCX_RULES=$(RCX_RULES_FAST) SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_fast.log 2>&1 || { tail -5 $(CHECKS)/clock_fast.log; exit 1; }
-checks: scan-shift xcheck-rtl xcheck-netlist clock-report
-RCX_RULES_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-RCX_RULES_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+	CORNER=slow SPEF=$(BUILD)/eco/eco.max.spef SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_slow.log 2>&1 || { tail -5 $(CHECKS)/clock_slow.log; exit 1; }
+	CORNER=fast SPEF=$(BUILD)/eco/eco.min.spef SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_fast.log 2>&1 || { tail -5 $(CHECKS)/clock_fast.log; exit 1; }
+checks: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report
 
 # SIGN-OFF
 # Every stage from a clean build to GDS, the whole sign-off run, then the project's own checks.

@@ -22,15 +22,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+# A routed layout comes with the parasitics of sign-off's extraction for the corner; a placed one can only be estimated.
 source $::env(PLATFORM)/setRC.tcl
-# A routed layout is extracted with the kit's rules for the corner; a placed one can only be estimated.
 set parasitics "estimated from placement"
-if {[info exists ::env(RCX_RULES)]} {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(STAGE_OUT)/clock_$corner.spef
-  read_spef $::env(STAGE_OUT)/clock_$corner.spef
-  set parasitics "extracted with [file tail $::env(RCX_RULES)]"
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set parasitics "extracted ([file tail $::env(SPEF)])"
 } else {
   estimate_parasitics -placement
 }

@@ -1,5 +1,4 @@
 source flow/open.tcl
-source flow/report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -66,7 +65,5 @@ global_connect
 check_placement -verbose
 puts "eco: [check_antennas -report_file $::env(STAGE_OUT)/antenna.rpt] antenna violations"
 
-estimate_parasitics -placement
-report_stage eco
 write_db $::env(STAGE_OUT)/eco.odb
 write_def $::env(STAGE_OUT)/eco.def

@@ -4,14 +4,10 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # ELECTRICAL REPAIR
-# The flow repairs slew on estimated parasitics, and the kit's extraction rules read a few long nets slower. The routed
-# layout is extracted with those rules in this session of its own, since extraction drops the router's patches, and the
-# driver of each net whose load still sees too slow a slew is upsized by an edit that the ECO round applies.
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(STAGE_OUT)/eco_slow.spef
-write_spef $spef
-read_spef -corner slow $spef
+# The flow repairs slew on estimated parasitics, and the extracted routes read a few long nets slower. The routed layout
+# is timed here with the slow corner's parasitics from the same extraction as sign-off's, and the driver of each net whose
+# load still sees too slow a slew is upsized by an edit that the ECO round applies.
+read_spef -corner slow $::env(SLOW_SPEF)
 
 proc slew_violators {} {
   sta::redirect_string_begin

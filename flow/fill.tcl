@@ -1,5 +1,4 @@
 source flow/open.tcl
-source flow/report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -18,12 +17,3 @@ check_power_grid -net VSS
 write_db $::env(STAGE_OUT)/final.odb
 write_def $::env(STAGE_OUT)/final.def
 write_verilog $::env(STAGE_OUT)/final.v
-
-# TIMING
-# Extraction drops the router's patches from the database, so it comes after the database is written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $::env(STAGE_OUT)/final.spef
-read_spef $::env(STAGE_OUT)/final.spef
-report_stage final
-report_macro_clocks final_clocks
