@@ -57,6 +57,11 @@ module sample_writer (
   logic        count_defined;
   logic        at_count;
   logic        at_count_next;
+  logic        carrier_wrap;
+  logic [6:0]  carrier_stepped;
+  logic [11:0] symbol_stepped;
+  logic        at_count_first;
+  logic        at_count_stepped;
   logic        mismatch_here;
   logic        store;
   logic        hold;
@@ -120,20 +125,24 @@ module sample_writer (
       symbol_next  = 12'd0;
       address_next = 11'd0;
     end else if (store) begin
-      if (carrier == header_carriers - 7'd1) begin
-        carrier_next = 7'd0;
-        symbol_next  = symbol + 12'd1;
-        address_next = 11'(symbol + 12'd1);
-      end else begin
-        carrier_next = carrier + 7'd1;
-        address_next = address + 11'(header_symbols);
-      end
+      carrier_next = carrier_stepped;
+      symbol_next  = symbol_stepped;
+      address_next = carrier_wrap ? 11'(symbol + 12'd1) : address + 11'(header_symbols);
     end
   end
 
-  assign at_count_next = count_defined
-                       & (carrier_next == header_carriers - 7'd1)
-                       & (symbol_next == header_symbols - 12'd1);
+  // NEXT COUNT CHECK
+  // The check is made for each outcome from the registers alone, and the word at the pin only selects one. Comparing
+  // the next position instead put the comparators behind the pin and left the ready register 0.3 ns of the period.
+  assign carrier_wrap    = (carrier == header_carriers - 7'd1);
+  assign carrier_stepped = carrier_wrap ? 7'd0 : carrier + 7'd1;
+  assign symbol_stepped  = carrier_wrap ? symbol + 12'd1 : symbol;
+
+  assign at_count_first   = count_defined & (header_carriers == 7'd1) & (header_symbols == 12'd1);
+  assign at_count_stepped = count_defined
+                          & (carrier_stepped == header_carriers - 7'd1)
+                          & (symbol_stepped == header_symbols - 12'd1);
+  assign at_count_next    = (mode_next != RUN) ? at_count_first : (store ? at_count_stepped : at_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
