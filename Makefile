@@ -188,6 +188,22 @@ $(BUILD)/ihp/synth/synth.v: $(BUILD)/ihp/synth/inputs.sha
 	$(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(@D)/synth.log
 
+# IHP REFERENCE TIMING
+# The synthesized netlist is timed with ideal wires and with wires estimated on a global placement, each as synthesized,
+# after electrical repair and after timing repair. The netlist is only read, so a change of the RTL never starts a synthesis here.
+IHP_SYNTH_NETLIST := $(BUILD)/ihp/synth/synth.v
+IHP_TIMING := $(BUILD)/ihp/timing
+.PHONY: ihp-timing
+ihp-timing: $(IHP_TIMING)/ideal_sized.rpt $(IHP_TIMING)/placed_sized.rpt
+$(IHP_TIMING)/inputs.sha: FORCE
+	@test -s $(IHP_SYNTH_NETLIST) || { echo "ihp-timing: $(IHP_SYNTH_NETLIST) is missing (make ihp-synth builds it)"; exit 1; }
+	$(call stamp,$(IHP_SYNTH_NETLIST) flow/ihp_timing.tcl flow/report.tcl $(IHP_SDC) $(IHP_LIBS) $(IHP_LEFS))
+$(IHP_TIMING)/ideal_sized.rpt $(IHP_TIMING)/placed_sized.rpt: $(IHP_TIMING)/%_sized.rpt: $(IHP_TIMING)/inputs.sha
+	rm -f $(@D)/$*.rpt $(@D)/$*_repaired.rpt $@
+	WIRES=$* SDC=$(IHP_SDC) STAGE_IN=$(IHP_SYNTH_NETLIST) STAGE_OUT=$(@D) IHP_PLATFORM=$(IHP_PLATFORM) IHP_LIBS="$(IHP_LIBS)" IHP_LEFS="$(IHP_LEFS)" \
+	$(PNR) flow/ihp_timing.tcl > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
+	@grep -h 'setup wns' $(@D)/$*.rpt $(@D)/$*_repaired.rpt $@
+
 # EQUIVALENCE
 equiv: $(BUILD)/equiv/pass
 $(BUILD)/equiv/inputs.sha: $(BUILD)/place/place.odb FORCE
