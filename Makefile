@@ -279,19 +279,19 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_DB := $(BUILD)/eco/eco.odb
 HANDOFF_GDS := $(BUILD)/eco/eco.gds
 IHP_NETLIST := $(BUILD)/ihp/synth/synth.v
-RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 SLOW_CORNER := ss_100C_1v60
 FAST_CORNER := ff_n40C_1v95
 CORNER_LIB_$(SLOW_CORNER) := $(SLOW_LIB)
 CORNER_LIB_$(FAST_CORNER) := $(FAST_LIB)
-CORNER_RULES_$(SLOW_CORNER) := $(RCX_RULES).max.calibre
-CORNER_RULES_$(FAST_CORNER) := $(RCX_RULES).min.calibre
-HANDOFF_INPUTS := $(HANDOFF_DB) $(HANDOFF_GDS) $(IHP_NETLIST) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(RCX_RULES).max.calibre $(RCX_RULES).min.calibre
+HANDOFF_SPEF_$(SLOW_CORNER) := $(BUILD)/eco/eco.max.spef
+HANDOFF_SPEF_$(FAST_CORNER) := $(BUILD)/eco/eco.min.spef
+HANDOFF_INPUTS := $(HANDOFF_DB) $(HANDOFF_GDS) $(IHP_NETLIST) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(HANDOFF_SPEF_$(SLOW_CORNER)) $(HANDOFF_SPEF_$(FAST_CORNER))
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .pg.v .func.sdc .shift.sdc .$(SLOW_CORNER).spef .$(FAST_CORNER).spef .$(SLOW_CORNER).lib .$(FAST_CORNER).lib) \
   $(HANDOFF)/ihp/$(TOP).v
 HANDOFF_RUN = STAGE_IN=$(HANDOFF_DB) STAGE_OUT=$(HANDOFF) $(PNR)
 
 handoff: $(HANDOFF)/SHA256SUMS
+	$(HANDOFF_CHECK) --handoff $(HANDOFF) > $(HANDOFF_WORK)/check.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^) > $(@F)
 	@cat $@
@@ -310,8 +310,9 @@ $(HANDOFF)/ihp/$(TOP).v: $(HANDOFF_WORK)/inputs.sha
 $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v &: $(HANDOFF_WORK)/inputs.sha
 	$(HANDOFF_RUN) flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
 
+# The parasitics are those of the closure report, extracted from the same layout as sign-off extracts it.
 $(HANDOFF)/$(TOP).%.spef: $(HANDOFF_WORK)/inputs.sha
-	CORNER=$* EXTRACTION_RULES=$(CORNER_RULES_$*) $(HANDOFF_RUN) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spef_$*.log; exit 1; }
+	cp $(HANDOFF_SPEF_$*) $@
 
 # Each mode's SDC is written with its port budgets resolved against the routed clock trees, so it needs neither these scripts nor the sign-off helper.
 $(HANDOFF)/$(TOP).%.sdc: constraints/%.sdc $(HANDOFF)/$(TOP).$(SLOW_CORNER).spef $(HANDOFF)/$(TOP).$(FAST_CORNER).spef
@@ -324,3 +325,25 @@ $(HANDOFF_WORK)/$(TOP).func.sdc: $(HANDOFF)/$(TOP).func.sdc
 $(HANDOFF)/$(TOP).%.lib: $(HANDOFF)/$(TOP).%.spef $(HANDOFF_WORK)/$(TOP).func.sdc
 	CORNER=$* CORNER_LIB=$(CORNER_LIB_$*) MODEL_SDC=$(HANDOFF_WORK)/$(TOP).func.sdc $(HANDOFF_RUN) flow/handoff_liberty.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
 	@grep 'handoff:' $(HANDOFF_WORK)/lib_$*.log
+
+# VIEW CHECKS
+# The abstract, the timing views, the netlist and the parasitics are held to the layout and to the sign-off run that judged it.
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
+HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --signoff $(HANDOFF_SIGNOFF) --layout $(BUILD)/eco/eco.def \
+  --sdc $(HANDOFF)/$(TOP).func.sdc --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+  --corner $(SLOW_CORNER) $(SLOW_LIB) --corner $(FAST_CORNER) $(FAST_LIB)
+
+# The check must also fail on a copy of the views with ring_in moved 20 um along the abstract's north edge and the late
+# clock-to-output arc of byte_valid gone from the slow view.
+HANDOFF_DAMAGED := $(HANDOFF_WORK)/damaged
+.PHONY: handoff-check-damaged
+handoff-check-damaged: $(HANDOFF)/SHA256SUMS
+	rm -rf $(HANDOFF_DAMAGED)
+	mkdir -p $(HANDOFF_DAMAGED)
+	for file in $(TOP).v $(TOP).$(SLOW_CORNER).spef $(TOP).$(FAST_CORNER).spef $(TOP).$(FAST_CORNER).lib; do ln -s $(abspath $(HANDOFF))/$$file $(HANDOFF_DAMAGED)/$$file; done
+	awk '/^  PIN ring_in$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 20; $$4 += 20; $$0 = "        " $$0; pin = 0 } { print }' \
+	  $(HANDOFF)/$(TOP).lef > $(HANDOFF_DAMAGED)/$(TOP).lef
+	awk '/^    pin\("byte_valid"\)/ { pin = 1 } pin && /^      timing\(\) \{/ && ++arcs == 2 { skip = 1 } !skip { print } skip && /^      \}$$/ { skip = 0; pin = 0 }' \
+	  $(HANDOFF)/$(TOP).$(SLOW_CORNER).lib > $(HANDOFF_DAMAGED)/$(TOP).$(SLOW_CORNER).lib
+	{ $(HANDOFF_CHECK) --handoff $(HANDOFF_DAMAGED) --lef $(HANDOFF_DAMAGED)/$(TOP).lef > $(HANDOFF_DAMAGED)/check.log 2>&1; test $$? -eq 1; } \
+	  && grep 'FAIL lef pin ring_in' $(HANDOFF_DAMAGED)/check.log && grep 'FAIL liberty $(SLOW_CORNER) byte_valid: 0 late' $(HANDOFF_DAMAGED)/check.log

@@ -62,3 +62,7 @@ scheme = "qualified"
 from = ["u_ring_core_bridge.status_value", "u_ring_core_bridge.lost_count"]
 to = ["u_register_ring.codewords", "u_register_ring.dropped", "u_register_ring.failed", "u_register_ring.last_status", "u_register_ring.lost"]
 reason = "the status word and lost count are held in the core domain until the ring acknowledges the synchronized request toggle"
+
+# The block is delivered without metal fill, and the kit's density rules run on the GDS that is handed off.
+[decks]
+density = true
