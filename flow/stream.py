@@ -55,5 +55,9 @@ for metal in range(68, 73):
         top.shapes(drawing_layer).insert(shape)
         copied += 1
 
-layout.write(out)
+# WRITE
+# Without the dates in its records the GDS of a rebuilt layout has the same digest as the first.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"stream: {out}, top {top.name}, {layout.cells()} cells, {copied} pin shapes copied to datatype 20")
