@@ -254,11 +254,13 @@ checks: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report
 
 # SIGN-OFF
 # Every stage from a clean build to GDS, the whole sign-off run, then the project's own checks.
-# The IHP reference is synthesized only: its bench and gate-level runs, and its constraints on the synthesized netlist.
+# The IHP reference is synthesized only: its bench and gate-level runs, its constraints on the synthesized netlist, and its
+# timing with ideal and placed wires. SIGNOFF_FLAGS passes --release or --record to the block's run.
 signoff: gds ihp-synth
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	signoff run signoff/iliamna_fec_ihp.toml --only design,bench,gatesim,size --out build/signoff/iliamna_fec_ihp
 	signoff run signoff/iliamna_fec_ihp.toml --early $(BUILD)/ihp/synth/synth.v --out build/signoff/iliamna_fec_ihp.early
+	$(MAKE) ihp-timing
 	$(MAKE) checks
 
 tools-present:
