@@ -61,7 +61,7 @@ Pins that only the IHP macro has are tied off:
 - ``A_DLY`` and ``B_DLY`` are tied to 1, as the macro's datasheet asks. Its models ignore them, so no timing run covers them.
 - Every BIST pin of both ports (``*_BIST_EN``, ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``, ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``) is tied to 0, so the functional pins are always selected.
 
-The sky130 macro's ``VERBOSE`` parameter is set to 0, which only quiets its simulation model. Its supplies ``vccd1`` and ``vssd1`` are joined to ``VDD`` and ``VSS`` by the power grid script. The IHP reference is synthesized only, so its SRAM supplies are not connected anywhere.
+The sky130 macro's ``VERBOSE`` parameter is set to 0, which only quiets its simulation model. Its supplies ``vccd1`` and ``vssd1`` are joined to ``VDD`` and ``VSS`` by the power grid script. The IHP reference is synthesized only, so its SRAM supplies ``VDD``, ``VDDARRAY`` and ``VSS`` are not connected anywhere.
 
 Read timing
 ~~~~~~~~~~~
@@ -89,12 +89,24 @@ Wrapper port        sky130_fd_sc_hd__sdlclkp_4      sg13g2_slgcp_1
 ``gated_clk``       ``GCLK``                        ``GCLK``
 ==================  ==============================  ==============================
 
-The sky130 wrapper takes drive strength 4. The IHP library has the scan-enabled gate in strength 1 only.
+The sky130 wrapper takes drive strength 4, and the layout's timing repair may resize the cell. In the layout of run 11 the gates of the RS decoder and the re-estimator are ``sky130_fd_sc_hd__sdlclkp_4``, the equalizer's is ``sdlclkp_2`` and the SOVA's is ``sdlclkp_1``. The IHP library has the scan-enabled gate in strength 1 only.
 
 Synchronizers
 -------------
 
 ``synchronizer`` is two flops with an asynchronous active-low reset, and ``reset_synchronizer`` is three flops without a reset, whose second and third stages are muxed with the reset pin in test mode. Neither kit has a dedicated synchronizer cell, so both wrappers are written in plain RTL and their files are the same on both kits. They stay behind wrappers so that a kit with such a cell can take it without touching the rest of the design. On sky130 the scan swap turns their flops into scan flops like every other flop, and the chains are stitched so that none ends on a first stage.
+
+The design has eight two-flop synchronizers (four in each direction between the core and the ring) and two reset synchronizers (``u_core_reset`` and ``u_ring_reset``). Their cells in the IHP netlist and the sky130 netlists of run 11:
+
+==========================================  ==========================  ================================  ==========================
+Cells                                       sky130 synthesis            sky130 layout                     IHP synthesis
+==========================================  ==========================  ================================  ==========================
+synchronizer flops (16)                     ``dfrtp_1``                 ``sdfrtp_1``                      ``sg13g2_dfrbpq_1``
+reset synchronizer flops (6)                ``dfxtp_1``                 ``sdfxtp_1``, one ``sdfxtp_2``    ``sg13g2_dfrbpq_1``
+test mode muxes of the resets (4)           ``mux2_1``, one ``mux2_2``  ``mux2_1``, ``mux2_4``, ``mux2_8``  ``sg13g2_mux2_1``
+==========================================  ==========================  ================================  ==========================
+
+The sky130 names drop the ``sky130_fd_sc_hd__`` prefix. Every IHP flop has a reset pin, so the reset synchronizer's flops, which have none in the RTL, take a tied ``RESET_B``. The layout's scan flops and mux sizes come from the scan swap and the timing repair.
 
 What stays the same
 -------------------
