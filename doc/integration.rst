@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. Its routed netlist holds 55,651 standard cells (fill and taps aside) and nine SRAM macros. It runs its core at 80 MHz and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
+iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. Its routed netlist holds 56,307 placed standard cells (fill, decap and taps aside) and nine SRAM macros. It runs its core at 80 MHz and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
 
-Unless a figure names another source, it comes from ``make handoff`` on the routed database after the electrical ECO (``build/eco``, flow of commit d1ccad4), which is the layout of the third whole sign-off run. The hand-off run extracts parasitics with the kit's calibre rules (maximum at ss_100C_1v60, minimum at ff_n40C_1v95) and times each corner with the block's own constraints, so these are the flow's timing figures and not sign-off's. Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
+Unless a figure names another source, it comes from release 1.0: ``make handoff`` on the build of run 11 (commit 4c6b243, a clean checkout), whose whole sign-off run gave SIGNOFF PASS. The hand-off SPEF is sign-off's extraction of the same layout (the kit's calibre rules, maximum at ss_100C_1v60 and minimum at ff_n40C_1v95, with the kit's via resistances), and the hand-off sessions time each corner with the block's own constraints. Their worst setup slack at ss_100C_1v60 equals sign-off's (+0.422 against +0.423 ns). Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
 
 Outline and pins
 ----------------
@@ -36,8 +36,8 @@ The block has one supply pair, ``VDD`` (1.8 V) and ``VSS``. Both enter only thro
 ==========  ======  ======  =====================================================================
 Pin         Layer   Use     Shapes
 ==========  ======  ======  =====================================================================
-``VDD``     met5    power   74 horizontal straps, 1.6 um high, from x = 10.12 to 3,008.86 um (2,717.6 um beside the keep-out)
-``VSS``     met5    ground  74 horizontal straps, 1.6 um high, each beside a ``VDD`` strap
+``VDD``     met5    power   73 horizontal straps, 1.6 um high, from x = 10.12 to 3,008.86 um (2,717.6 um beside the keep-out)
+``VSS``     met5    ground  73 horizontal straps, 1.6 um high, each beside a ``VDD`` strap
 ==========  ======  ======  =====================================================================
 
 The top's grid must land on these straps on met5, either by straps of its own laid over the pin shapes or by a macro grid that connects to them. The static drop limit of 3% per rail is divided between the levels, because the top's drop adds to the block's.
@@ -55,29 +55,29 @@ Clocks
 ==========  =============  =========  ==================  =========  ====================
 Clock       Corner         Registers  Insertion (ns)      Mean (ns)  SRAM pins from mean
 ==========  =============  =========  ==================  =========  ====================
-clk         ss_100C_1v60   8,836      4.833 to 5.089      4.954      -0.121 to +0.090 ns
-clk         ff_n40C_1v95   8,836      1.709 to 1.805      1.765      -0.055 to +0.026 ns
-ring_clk    ss_100C_1v60   168        1.579 to 1.633      1.591
-ring_clk    ff_n40C_1v95   168        0.586 to 0.600      0.592
+clk         ss_100C_1v60   8,836      4.648 to 5.472      4.826      -0.111 to +0.149 ns
+clk         ff_n40C_1v95   8,836      1.684 to 1.990      1.763      -0.044 to +0.025 ns
+ring_clk    ss_100C_1v60   168        1.392 to 1.408      1.401
+ring_clk    ff_n40C_1v95   168        0.517 to 0.525      0.522
 ==========  =============  =========  ==================  =========  ====================
 
-Register skew is therefore 0.256 ns on ``clk`` and 0.054 ns on ``ring_clk`` at the slow corner, and 0.096 ns and 0.014 ns at the fast corner. The Liberty views carry the same arrivals as their min and max clock tree paths, so the top can balance its own registers against them.
+Register skew is therefore 0.824 ns on ``clk`` and 0.016 ns on ``ring_clk`` at the slow corner, and 0.306 ns and 0.008 ns at the fast corner. The spread on ``clk`` comes from the equalizer's gated branch, whose registers receive the clock up to 0.65 ns after the mean. It is inside the block, and the port registers stand within 0.12 ns of the mean (sign-off's port skew). The Liberty views carry the same arrivals as their min and max clock tree paths, so the top can balance its own registers against them.
 
 Port timing
 -----------
 
-Every port budget is counted from the block's mean register clock arrival, not from the clock port. The hand-off SDC fixes this by a reference pin on the register nearest the mean at both corners. A top that times the block against its own clock must therefore give the neighbouring registers about the block's insertion delay (4.95 ns slow, 1.77 ns fast), or the budgets below move by the difference.
+Every port budget is counted from the block's mean register clock arrival, not from the clock port. The hand-off SDC fixes this by a reference pin on the register nearest the mean at both corners. A top that times the block against its own clock must therefore give the neighbouring registers about the block's insertion delay (4.83 ns slow, 1.76 ns fast), or the budgets below move by the difference.
 
 =============  ================================  ======  =======  ================  ==============
 Interface      Ports                             Input   Output   Setup, ss (ns)    Hold, ff (ns)
 =============  ================================  ======  =======  ================  ==============
-demodulator    ``sample_*``, ``descriptor_*``    5.0     5.0      0.226 / 3.836     0.190 / 0.312
-MAC            ``byte_*``, ``status_*``          5.6     5.6      2.216 / 2.686     0.138 / 0.296
-register ring  ``ring_in``, ``ring_out``         20.0    20.0     28.208 / 27.004   0.247 / 0.681
-scan           ``scan_in``, ``scan_out``         5.0     5.6      3.270 / 2.972     0.175 / 0.253
+demodulator    ``sample_*``, ``descriptor_*``    5.0     5.0      2.372 / 3.586     0.102 / 0.631
+MAC            ``byte_*``, ``status_*``          5.6     5.6      1.796 / 2.593     0.247 / 0.518
+register ring  ``ring_in``, ``ring_out``         20.0    20.0     28.489 / 26.589   0.112 / 0.679
+scan           ``scan_in``, ``scan_out``         5.0     5.6      2.809 / 2.828     0.290 / 0.381
 =============  ================================  ======  =======  ================  ==============
 
-Input and output budgets are the external delays in ns that the block allows, min delays are 0, and slack is given as input / output in functional mode. The register ring budget is on ``ring_clk`` (50 ns), and chain 7's scan ports are on ``ring_clk`` with 5.0 and 5.6 ns. Every ready and valid output leaves a register, and ``byte_ready`` and ``status_ready`` reach the load enables of the output registers directly, so the MAC's ready inputs are not registered inside the block. Outputs are timed into 0.02 pF on the MAC side and 0.01 pF elsewhere, and inputs are driven by a sky130_fd_sc_hd__buf_4.
+Input and output budgets are the external delays in ns that the block allows, min delays are 0, and slack is given as input / output in functional mode. The register ring budget is on ``ring_clk`` (50 ns), and chain 7's scan ports are on ``ring_clk`` with 5.0 and 5.6 ns. Every ready and valid output leaves a register, and ``byte_ready`` and ``status_ready`` reach the load enables of the output registers directly, so the MAC's ready inputs are not registered inside the block. Outputs are timed into 0.02 pF on the MAC side and 0.01 pF elsewhere, and inputs are driven by a sky130_fd_sc_hd__buf_4. Some port buffers stand a few hundred um inside the edge, so an input pin can present up to 0.139 pF (``descriptor_data[7]``); the timing views give each pin's capacitance.
 
 The resets ``rst_n`` and ``ring_rst_n`` have no budget. They are bounded to 12.5 ns by a maximum delay and enter through reset synchronizers, so the top may drive them from any clock or none. The reset sequence, and what a reset of one domain alone does, are in the interface note (section "Resets"). Both clocks must run while their reset is asserted.
 
@@ -103,12 +103,12 @@ func    scan_en = 0, test_mode = 0      12.5 ns   50 ns       as in the port tab
 shift   scan_en = 1, test_mode = 1      40 ns     40 ns       10 ns in and out on every port
 ======  ==============================  ========  ==========  ====================================
 
-In shift mode the worst setup slack was 3.817 ns (ss) and the worst hold slack 0.096 ns (ff) in the same run.
+In shift mode the worst setup slack was 4.167 ns (ss) and the worst hold slack 0.079 ns (ff) in the same run.
 
 Hand-off files
 --------------
 
-``make handoff`` writes the views below into ``build/handoff/``, with a SHA256SUMS file over them. It reads the routed database after the electrical ECO (``build/eco/eco.odb`` and ``eco.gds``) and the IHP netlist as they stand, never rebuilds them, and stops with a message when one is missing. ``make gds`` and ``make ihp-synth`` build those inputs, and ``BUILD=DIR`` points all three at another build folder.
+``make handoff`` writes the views below into ``build/handoff/``, with a SHA256SUMS file over them. The checksums of release 1.0 are in its release record (runs/). It reads the routed database after the electrical ECO (``build/eco/eco.odb`` and ``eco.gds``) and the IHP netlist as they stand, never rebuilds them, and stops with a message when one is missing. ``make gds`` and ``make ihp-synth`` build those inputs, and ``BUILD=DIR`` points all three at another build folder.
 
 ==========================================  ==================================================================
 File                                        Contents
@@ -119,8 +119,8 @@ File                                        Contents
 ``iliamna_fec.pg.v``                        routed netlist with ``VDD`` and ``VSS`` and every cell, for LVS
 ``iliamna_fec.ss_100C_1v60.lib``            timing view at the slow corner, functional mode
 ``iliamna_fec.ff_n40C_1v95.lib``            timing view at the fast corner, functional mode
-``iliamna_fec.ss_100C_1v60.spef``           parasitics with the kit's maximum calibre rules
-``iliamna_fec.ff_n40C_1v95.spef``           parasitics with the kit's minimum calibre rules
+``iliamna_fec.ss_100C_1v60.spef``           parasitics with the kit's maximum calibre rules, as sign-off extracts them
+``iliamna_fec.ff_n40C_1v95.spef``           parasitics with the kit's minimum calibre rules, as sign-off extracts them
 ``iliamna_fec.func.sdc``                    functional mode constraints, self-contained
 ``iliamna_fec.shift.sdc``                   scan shift constraints, self-contained
 ``ihp/iliamna_fec.v``                       IHP SG13G2 reference netlist (synthesis only, see the port note)
@@ -128,12 +128,74 @@ File                                        Contents
 
 Each SDC is written from the project's constraints with the clock trees built and both corners loaded, so the port budgets stand as numbers against a reference pin and need none of the project's scripts. Each timing view is written in a session with only its own corner loaded, because with both loaded the fast view would take the slow clock-to-output and hide hold misses at the top. Each view is written from the functional SDC with its ``set_driving_cell`` lines removed, because a driver on the clock port would be counted into every arc. The views leave out the exceptions that end on a clock (the bounds between ``clk`` and ``ring_clk``, and their hold exceptions), so they are pessimistic on those crossings. The shift mode has no view, and its timing must be taken from the netlist, the SPEF and the shift SDC.
 
-The session logs in ``build/handoff/work/`` give each corner's slack and the clock and port figures above. The flow scripts are ``flow/handoff_layout.tcl``, ``flow/handoff_spef.tcl``, ``flow/handoff_sdc.tcl`` and ``flow/handoff_liberty.tcl``.
+The session logs in ``build/handoff/work/`` give each corner's slack and the clock and port figures above. The flow scripts are ``flow/handoff_layout.tcl``, ``flow/handoff_sdc.tcl`` and ``flow/handoff_liberty.tcl``. The SPEF files are copies of the closure report's extraction (``flow/extract.tcl``), which is sign-off's.
 
-Checks of the views
--------------------
+Other checks
+------------
 
-- The abstract LEF was read back on its own (115 pins, an L-shaped obstruction on 8 layers), and both timing views were read back as libraries. Neither was used in a top-level design, so their use at the top is untried.
-- The hand-off netlist, the slow SPEF and the functional SDC of the second whole run's database were read back into a standalone static timing session without any project script. It gave +0.11 ns of setup slack and +0.40 ns of hold slack at the slow corner, as the hand-off session did. This was not repeated on the ECO's database.
-- The timing figures above are the flow's static timing on its own extraction. Sign-off extracts and times on its own, and its figures are in the run records. On the ECO's database the two disagree at the slow corner: the hand-off session reads -0.185 ns of internal setup slack where sign-off reads a positive slack. The cause was not found. The port slacks in the table are positive in both.
+- Neither the abstract nor the timing views were used in a top-level design, so their use at the top is untried.
 - The static drop of a top-level grid feeding the met5 pins was not analysed. The block's own drop was analysed by sign-off only.
+
+View checks
+-----------
+
+``make handoff`` ends by running ``scripts/check_handoff.py`` on the views that it wrote. The check holds the abstract and the netlist to the layout, and the timing views and the parasitics to a sign-off run of the same layout, named by ``HANDOFF_SIGNOFF`` (default ``build/signoff/iliamna_fec``). It fails, naming the item, on every mismatch and on any file, section or line that it cannot read. ``make handoff-check-damaged`` copies the views, moves ``ring_in`` 20 um along the north edge of the abstract and deletes the late clock-to-output arc of ``byte_valid`` from the slow view, and passes only when the check then fails with both items named.
+
+The check compares the following:
+
+- Abstract against the layout's DEF (``build/eco/eco.def``). Every signal pin must have the layer and rectangle of its DEF pin, and so the same edge. ``VDD`` and ``VSS`` must lie on met5 alone, with exactly the DEF's pin shapes. SIZE must equal the die. On every obstructed layer, and on every routing layer of the kit, the obstruction must cover the outline less the keep-out, with no rectangle in the keep-out.
+- Timing views against flat timing. For every port with a budget in the functional hand-off SDC, at each corner, a slack is computed from the view's arcs under that SDC's period, uncertainty and port delays, and compared with the same port's slack in the sign-off run's timing reports (``timing/func/CORNER/sta.tsv``). The register outside the block is clocked at the flat arrival of the SDC's reference pin. Each input and the clock pin are driven by the kit's ``sky130_fd_sc_hd__buf_4`` of the same corner into the pin's capacitance, and only the load-dependent part of its delay counts, as in the flat run. The SDC's derates (0.95 and 1.05) are applied to the clock-to-output arcs, because the views carry those without derate, and not to the setup and hold arcs, which already include it. An output's load is its ``set_load`` plus the pin's own capacitance, because the view's load axis starts at that capacitance. The tolerance is 50 ps, the hold uncertainty.
+- An output is an endpoint of the reports, so its flat figure is exact. The reports keep one path per endpoint, so an input's flat figure is only a bound on its worst slack. A view that reads above the bound by more than 50 ps fails. An input that reads below its bound by more, or that starts no reported path, is listed as not decided.
+- The fast view must hold the fast clock-to-output: every late clock-to-output arc of the ff view must lie below the early arc of the ss view, and each view's nominal temperature and voltage must match its corner.
+- Netlist against the sign-off run's ``layout/final.v``. Instances, masters, pin-to-net connections, ports and assignments must be equal, fill and tap cells aside and escapes removed from names. Both netlists are written from one database, so a structural match is an exact proof of equality.
+- SPEF against the sign-off run's ``parasitics/CORNER.spef``. The net sets must be equal, and each net's total capacitance and resistance must agree within 0.5% (at least 0.1 fF and 0.5 ohm).
+
+Results
+~~~~~~~
+
+On the release build (run 11) the check passed. Differences are view minus flat, in ns.
+
+=======================  ====================================================================  ======
+Item                     Result                                                                Status
+=======================  ====================================================================  ======
+signal pins              113 as in the DEF (west 60, east 29, north 24, south 0)               pass
+supply pins              ``VDD`` and ``VSS``, 73 met5 shapes each, as in the DEF               pass
+outline and obstruction  3,019.2 x 2,012.8 um, an L on 8 layers, keep-out open                 pass
+netlist                  56,316 instances and 220,290 connections equal                        pass
+SPEF, ss_100C_1v60       57,745 nets, total C 796.910 pF and R 7,839.2 kohm, every net equal   pass
+SPEF, ff_n40C_1v95       57,745 nets, total C 644.436 pF and R 5,898.2 kohm, every net equal   pass
+Liberty, ss_100C_1v60    140 figures; outputs within -0.012 (``scan_out[6]`` setup)            pass
+Liberty, ff_n40C_1v95    139 figures; outputs within -0.004 (``status_data[4]`` setup)         pass
+fast view                38 outputs, every ff arc below the ss arc                             pass
+=======================  ====================================================================  ======
+
+The largest difference on an output is 12 ps, with the view the more pessimistic, and no input reads above its flat bound by more than 50 ps. That is acceptable because 50 ps is the hold uncertainty that every block path carries, so a top timed from the views cannot pass a hold miss that flat timing would see by more than that margin. Inputs can read well below their bound (down to -0.445 ns on the setup of ``sample_valid`` at ss). Such a figure is either a pessimistic view or a port whose worst path ends where the reports kept another input's path, and the check cannot tell which. ``rst_n`` and ``ring_rst_n`` have arcs but no budget, and are not compared.
+
+The same check on the layout of run 10 failed on one item, the hold of ``scan_in[5]`` at ss_100C_1v60, which the view read 98 ps above flat timing. That input had no buffer at its pin and drove 0.174 pF of wire, which the view lumps into the pin's capacitance. The scan inputs get buffers at their pins since commit 802a4c3. The timing repair later replaced five of the eight with its own buffers, further inside. ``make handoff-check-damaged`` failed the check as required, naming ``ring_in`` and the missing arc of ``byte_valid``.
+
+Metal fill
+----------
+
+The block carries no metal fill. Its GDS holds the kit's filler and tap cells in every row, and no shape on any fill datatype of li1 or met1 to met5. The chip's fill must cover the block's outline on li1 and met1 to met5, and must meet the kit's density rules there together with the block's own metal. The keep-out corner is empty on every layer, so its density is set by the chip alone.
+
+The kit's density deck bounds each layer from above only. It takes the clear area (one minus the metal density) over the whole boundary of the top cell, which for the block is the die, as a single window:
+
+- li1 and met1 to met4 need at least 40% clear area (rules ``li1.pd.1d`` and ``m1.pd.1d`` to ``m4.pd.1d``).
+- met5 needs at least 24% clear area (rule ``m5.pd.1d``).
+
+The deck has no minimum density and no sliding window, so no deck of the kit checks on the block the minimum density that the chip's fill is there to reach.
+
+The sign-off configuration runs the density deck with the main deck (``density = true``), so it ran on the GDS that is handed off, in run 11:
+
+=====  ==========  ==========  =======
+Layer  Clear area  Limit       Markers
+=====  ==========  ==========  =======
+li1    85.7%       40% clear   0
+met1   78.4%       40% clear   0
+met2   89.9%       40% clear   0
+met3   92.1%       40% clear   0
+met4   89.0%       40% clear   0
+met5   88.6%       24% clear   0
+=====  ==========  ==========  =======
+
+The inside of the SRAMs is a black box to the main deck but is counted in the densities.

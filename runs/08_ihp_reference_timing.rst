@@ -58,6 +58,23 @@ Diagnosis
 
 The -1.362 ns path is not a logic miss. It comes from the synthesis report's fanout wire loads on unsized single-strength cells, and it meets by 2.4 ns with ideal wires. With ideal wires the netlist's only real fault is the unbuffered core reset, which electrical repair removes. With placement-estimated wires, electrical repair alone leaves the RS key-equation step 0.774 ns short, and gate sizing closes it. No RTL change follows from this run.
 
+Release netlist
+---------------
+
+The tables above belong to the netlist of the freeze RTL. The same target ran in runs 10 and 11 on the netlist of the current RTL (sample writer change, synth.v with sha256 343cb974), which sign-off counts at 61,553 cells. The synthesis estimate gives +0.22 ns.
+
+============================ ================= ========= =========
+State                        Wires             Setup clk Hold
+============================ ================= ========= =========
+as synthesized               ideal             +0.968    -0.793
+after ``repair_design``      ideal             +0.968    -0.793
+as synthesized               global placement  -1.522    -0.672
+after ``repair_design``      global placement  -0.141    -0.691
+after ``repair_timing``      global placement  +0.709    -0.691
+============================ ================= ========= =========
+
+After electrical repair the ACS recursion (``u_acs_array.queue`` to ``stage_a``, 34 levels) and the RS key-equation step miss by up to 0.141 ns on placed wires, and gate sizing closes both. The worst path is then a frame store SRAM read, as before. This is the figure that the README gives for the reference: +0.709 ns, static timing with wires estimated on a global placement and ideal clocks.
+
 Not run or not met
 ------------------
 
@@ -65,4 +82,3 @@ Not run or not met
 - No clock tree, legalized or detailed placement, routing or extraction was run. The placed figures are estimates from the platform's wire RC on a floorplan made for this run, and the ideal clocks leave out skew.
 - Only the slow corner was timed, as the reference's constraints give. The fast corner was not timed.
 - ``repair_timing`` also resized cells and rebuilt some logic cones, so its netlist is not the synthesized one. Equivalence of the repaired netlists was not checked, and they are not kept.
-- The current RTL (commit 78c3862) was not synthesized for IHP in this run.

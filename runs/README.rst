@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table.
+One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release record of 1.0 is ``release_1.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +96,43 @@ One row per run that reached a stage worth recording. Slack is in ns at the slow
      - 0
      - 6.08
      - `07_freeze_signoff.rst`
+   * - 08
+     - IHP reference netlist, 61,204 cells
+     - static timing, ideal and placement-estimated wires
+     - 0.601 (placed, after repair)
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 4.66 (estimate floorplan)
+     - `08_ihp_reference_timing.rst`
+   * - 09
+     - commit a186756 (sample writer, sign-off's extraction)
+     - GDS; sign-off slack, electrical, clocks and recorded figures
+     - 0.897 (sign-off)
+     - 0
+     - 0.089 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `09_closure_causes.rst`
+   * - 10
+     - commit a186756, clean checkout
+     - make signoff: SIGNOFF PASS, and with --release; 74 min, 11.7 GB peak
+     - 0.897 (sign-off)
+     - 0
+     - 0.089 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `10_clean_checkout_signoff.rst`
+   * - 11
+     - commit 4c6b243 (scan input buffers), clean checkout, release 1.0
+     - make signoff: SIGNOFF PASS, and with --release; 64 min, 11.7 GB peak; hand-off views checked
+     - 0.423 (sign-off)
+     - 0
+     - 0.079 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `11_release_signoff.rst`
