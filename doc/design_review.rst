@@ -108,3 +108,63 @@ Second set of cases
      - The reset synchronizer's output falls with ``rst_n`` and clears the core at once, while ``sample_ready`` stays high until the edge, so the demodulator counts a transfer that is lost. A reset in the setup window can make the port outputs change on different edges.
      - The reset is synchronized on assertion too. The synchronized reset closes the port registers at one edge and resets the logic behind them one edge later, in both domains.
      - ``+test=core_reset``: reset while samples stream, after 1,000 samples, then a dropped run and two good blocks; the reset X check on RTL and netlists. A reset edge inside the setup window is not simulated (no timing in simulation).
+
+Review of the release 1.1 erasure rule
+--------------------------------------
+
+Before the release 1.1 patch was final, the erasure rule and its ECO plan went to a reviewer who had no part in them, with the specification, the RTL and the model, to hunt faults at the rule's boundaries. E1 to E9 are the faults found. The reviewer also worked these boundaries through and found that they hold: 2t - 1 erasures and one further error always fail (the last discrepancy is nonzero, so L = 2t), 2t, 2t + 1, 17 and 20 weak bytes with the saturating count, thresholds 0 and 3, codewords of 2t + 1 bytes, weak bytes all in the check bytes, two codewords back to back with the engine overlapping reception, the code being stable from the take to the result, kept codewords across passes, the FAILED and CODEWORDS registers, RSBUF's erased bit, and that the ECO changes the next state of exactly six registers and no pin of a kept cell but their D pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E1
+     - high
+     - The make rules named model and testbench patches that did not exist yet, so the copy held the new RTL with the old model, and make signoff could not reach the ECO.
+     - The three patches are committed together, and the copy is rebuilt from a clean folder whenever a patch or a copied file changes.
+     - ``make erasure-source`` in CI, then the ECO configuration's lock, design and bench checks on the copy.
+   * - E2
+     - medium
+     - The interface note said that every codeword that release 1.0 miscorrected is now corrected or failed. With t = 4, 8 weak bytes all wrong and one strong error, 134 of 3,000 words still decode to wrong bytes under a good status (0x0F22 for one of them).
+     - The notes state the bound: with 2t or more weak bytes a codeword is corrected when at most t bytes are wrong, and beyond that it fails or, rarely, is miscorrected.
+     - RS unit bench, scenario for the bounded-distance limit (that word, expected miscorrected as the model gives it).
+   * - E3
+     - medium
+     - With at most 2t - 1 erasures a codeword gets at most 15 corrections (t = 8) or 7 (t = 4), but the documents said 0 to 16. The RS unit bench stopped at its "sixteen corrected bytes" scenario, and two scenarios no longer tested what their names said.
+     - The ranges are corrected in the interface note and the specification. The unit bench's scenarios were reworked for the rule, and it now checks the engine time against the schedule's worst case (385 cycles with t = 8, 329 with t = 4).
+     - RS unit bench (``make erasure-unit-rs``), seeds 1 to 3.
+   * - E4
+     - medium
+     - psk8_full block 1 sent with t = 4 at threshold 2: release 1.0 miscorrects codeword 0 (8 weak bytes) and keeps it, its points feed the re-estimator and codeword 1 is corrected in pass 2. With the new rule codeword 0 fails, so its points are skipped and codeword 1 fails too.
+     - No design change, since skipping a failed codeword's points follows finding R9. The cost is stated in the specification and the interface note.
+     - Erasure study, t = 4 at threshold 2 (corrected 40 with the release 1.0 rule, 39 with the new one).
+   * - E5
+     - medium
+     - The specification described the new rule while rtl/ and model/ keep release 1.0, and the new cases existed only in the copy.
+     - The specification says that release 1.1 applies the rule through the patches in eco/. The new cases are committed under tests/cases, and the patched model's tests hold them to their generator.
+     - ``make erasure-model-test``; ``+test=erasures`` on the copy.
+   * - E6
+     - medium
+     - No equivalence check named the ECO layout, and the flow's own equivalence recipe reads the release 1.0 RTL.
+     - The ECO's sign-off configuration compares the final netlist with the patched synthesis (equiv) and with the patched RTL (rtl), register by register.
+     - Sign-off of ``iliamna_fec_eco``, checks equiv and rtl.
+   * - E7
+     - low
+     - The jump from ERASE straight to OMEGA, taken with 2t erasures, can no longer be reached, and neither a mutant nor coverage can reach it.
+     - The branch stays, because removing it would change a seventh register's next state. An assertion in the engine fails if 2t or more erasures are ever taken.
+     - Every bench run on the copy (the assertion is active in all of them).
+   * - E8
+     - low
+     - The copied cone holds the drivers that synthesis sized for the released enable tree (nand2_8, inv_8, buf_16), which now drive one to six pins, and a path from the engine's phase register to its delta register came into the closure report at +0.832 ns.
+     - None. The cone is copied as synthesized, so that it stays the patched netlist's, and timing is met.
+     - ECO closure report and sign-off slack.
+   * - E9
+     - low
+     - A stage's input stamp took its status from the last command of a pipe, so a missing input file went unnoticed.
+     - The digests are written to a file first, and a missing input stops the stage.
+     - Stamp of the ECO source with a patch removed, which stops with an error (tried once).

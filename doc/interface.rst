@@ -118,14 +118,16 @@ Bits     Field        Meaning
 15:14    kind         0 codeword, 1 block dropped, 2 abort after a core reset
 13:10    block        block number modulo 16, counted from 0 after reset over all blocks, dropped ones included
 9        final        kind 0: last codeword of its block
-8        fallback     kind 0: more weak bytes than 2t, decoded for errors only
-7:3      corrected    kind 0: bytes changed by the correction (0 to 16)
+8        fallback     kind 0: 2t or more weak bytes, decoded for errors only
+7:3      corrected    kind 0: bytes changed by the correction (0 to 15)
 2:1      pass         kind 0: pass in which the codeword was output (1 to 3)
 0        failed       kind 0: the codeword did not decode in any pass
 3:0      reason       kind 1: 1 invalid descriptor, 2 short block, 3 long block, 4 carrier index mismatch, 5 no descriptor
 =======  ===========  ==================================================================
 
 For kind 1 bits 9:4 are 0. For kind 2 all other bits are 0. A failed codeword's bytes are output as received, uncorrected and descrambled, with corrected = 0.
+
+The fallback flag and the corrected count have this meaning from release 1.1 on. Release 1.0 set the flag only above 2t weak bytes, and erased all weak bytes of a codeword with exactly 2t, so that one further error gave wrong bytes under a good status word and up to 16 bytes could be corrected. Release 1.1 decodes such a codeword for errors only. It is corrected when at most t of its bytes are wrong, and otherwise fails or, rarely, is still miscorrected (bounded-distance decoding). The FAILED register can therefore count codewords that release 1.0 counted as good, and a failed codeword gives the re-estimator no points in later passes, which can cost a neighbouring codeword its correction. No other field or register changes.
 
 Output order
 ------------
@@ -178,7 +180,7 @@ CONTROL:
 =======  ==================  =======  ========================================================
 Bits     Field               Reset    Meaning
 =======  ==================  =======  ========================================================
-1:0      erase_threshold     1        a byte whose reliability is below this is an erasure; 0 turns erasures off
+1:0      erase_threshold     1        a byte whose reliability is below this is weak; 0 turns erasures off
 4:2      diff_shift          2        metric differences are shifted right by this before the 2-bit limit
 5        fixed_passes        0        run every block to its pass limit
 6        gate_enable         1        clock gates close on idle units

@@ -14,7 +14,15 @@ Bytes and erasures
 
 After ``start`` the first 8 x (length0 + length1) bits are taken, most significant bit first into bytes, and later bits of the pass are ignored. A byte's reliability is the least of its eight bit reliabilities. The byte is weak when its reliability is below ``config_threshold``, so a threshold of 0 gives no weak bytes.
 
-A codeword with at most 2t weak bytes is decoded with those bytes as erasures. A codeword with more than 2t weak bytes is decoded for errors only and reports the fallback flag. The number of erasures used is called rho below (0 in fallback).
+A codeword with at most 2t - 1 weak bytes is decoded with those bytes as erasures. A codeword with 2t or more weak bytes is decoded for errors only and reports the fallback flag. The number of erasures used is called rho below (0 in fallback), so rho never exceeds 2t - 1 and at least one check byte is always left.
+
+With rho erasures and e errors in the other bytes a codeword is corrected when 2e + rho <= 2t. With rho = 2t - 1 a single error outside the erasures is always detected, and the codeword fails rather than decoding to wrong bytes. A codeword in fallback is corrected when at most t of its bytes are wrong, weak or not. Beyond these bounds a codeword can fail or, with bounded-distance decoding, be miscorrected.
+
+We take errors-only decoding for exactly 2t weak bytes because it corrected more codewords than the alternative of erasing the 2t - 1 weakest, in a model study over the channel cases and the workload for both codes (runs record 12). Erasing the 2t - 1 weakest keeps one check byte too, but it can correct no further error, and at the reset threshold every weak byte has the same reliability, so the byte left out is arbitrary. Release 1.0 erased all 2t weak bytes, which left no check byte, so that one further error in a strong byte was miscorrected under a good status word.
+
+The rule has two costs, both seen in the study. A codeword whose 2t weak bytes hold more than t errors now fails, even when they all lie in the check bytes and the message is right. A codeword that fails gives the re-estimator no points, so a neighbouring codeword that release 1.0 corrected in a later pass with estimates from a miscorrected one can now fail too.
+
+Release 1.1 applies this rule through the patches in eco/, on a copy of the sources. The RTL and model under rtl/ and model/ stay those of release 1.0, which erased up to 2t weak bytes.
 
 RSBUF layout
 ~~~~~~~~~~~~
@@ -46,7 +54,7 @@ When every syndrome is zero the codeword decodes at once with nothing corrected.
 4. Chien search over the codeword's own positions, from the last byte to the first. Position i is a root when Lambda(X^-1) = 0.
 5. Forney's formula for each root, e = X^-1 Omega(X^-1) / Lambda_odd(X^-1), where Lambda_odd is the sum of the odd terms. The inverse is computed as a^254, so a zero denominator gives e = 0.
 
-Lambda and Omega are scaled by the same constant, which cancels in e. The codeword decodes when the number of roots equals L and 2L - rho <= 2t. It then has every root with a nonzero e corrected, and the corrected count is the number of such bytes (0 to 16). A codeword that fails keeps its received bytes in RSBUF and reports a count of 0. Note that with exactly 2t erasures no error can be detected, so a further error is miscorrected rather than reported.
+Lambda and Omega are scaled by the same constant, which cancels in e. The codeword decodes when the number of roots equals L and 2L - rho <= 2t. It then has every root with a nonzero e corrected, and the corrected count is the number of such bytes, at most t + rho / 2 (15 with t = 8 and 7 with t = 4). A codeword that fails keeps its received bytes in RSBUF and reports a count of 0.
 
 Engine schedule
 ~~~~~~~~~~~~~~~
@@ -67,7 +75,7 @@ correction     5 per byte         read, wait for data, write
 result         2
 ============== ================== ========================================
 
-For RS(255,239) with n = 255 the sum is 378 + rho / 2 cycles from the take to the result when every correctable byte is wrong, so at most 386 (rho = 16 with 16 corrections). A correction write waits one cycle more for each input byte write that meets it. Counted from the last input bit there are three more cycles for the byte, the write and the hand-over. With a short codeword 1 behind a full codeword 0, codeword 1 also waits for codeword 0's engine work. The output of the last codeword follows, at one byte a cycle when the output is ready.
+For RS(255,239) with n = 255 the sum is 378 + rho / 2 cycles from the take to the result when every correctable byte is wrong, so at most 385 (rho = 14 with 15 corrections). A correction write waits one cycle more for each input byte write that meets it. Counted from the last input bit there are three more cycles for the byte, the write and the hand-over. With a short codeword 1 behind a full codeword 0, codeword 1 also waits for codeword 0's engine work. The output of the last codeword follows, at one byte a cycle when the output is ready.
 
 RSBUF ports
 ~~~~~~~~~~~
@@ -136,4 +144,4 @@ rsbuf_p1_rdata                  out  32    RSBUF port 1 read data
 Unit testbench
 ~~~~~~~~~~~~~~
 
-``python3 tests/unit/rs/run.py`` writes the vectors from the model (``model/rs.py``) into build/unit_rs/, builds the testbench in the simulator and checks every byte, status word, pass-end flag and the RSBUF contents after each pass. ``--corrupt`` flips one expected status bit to show that the testbench fails.
+``python3 tests/unit/rs/run.py`` writes the vectors from the model (``model/rs.py``) into build/unit_rs/, builds the testbench in the simulator and checks every byte, status word, pass-end flag and the RSBUF contents after each pass. ``--corrupt`` flips one expected status bit to show that the testbench fails. From release 1.1 on it also checks the engine time of each decode, from the take to the result less the cycles that a correction write waits for an input write, against the schedule's worst case for n = 255 (385 cycles with t = 8 and 329 with t = 4), and fails when a decode takes longer or no decode reaches it.
