@@ -389,6 +389,12 @@ erasure-checks: $(FIX_LAYOUT)/eco.odb $(FIX)/synth/synth.v $(FIX_LAYOUT)/eco.max
 	CORNER=slow SPEF=$(FIX_LAYOUT)/eco.max.spef SDC=$(SDC) STAGE_IN=$(FIX_LAYOUT)/eco.def STAGE_OUT=$(FIX_CHECKS)/clock $(PNR) flow/clock_report.tcl > $(FIX_CHECKS)/clock_slow.log 2>&1 || { tail -5 $(FIX_CHECKS)/clock_slow.log; exit 1; }
 	CORNER=fast SPEF=$(FIX_LAYOUT)/eco.min.spef SDC=$(SDC) STAGE_IN=$(FIX_LAYOUT)/eco.def STAGE_OUT=$(FIX_CHECKS)/clock $(PNR) flow/clock_report.tcl > $(FIX_CHECKS)/clock_fast.log 2>&1 || { tail -5 $(FIX_CHECKS)/clock_fast.log; exit 1; }
 
+# Three mutants of the changed RTL lines, each run on the erasures test in a copy of its own, and the unchanged copy,
+# which must pass (about 6 min, outside make signoff).
+.PHONY: erasure-mutants
+erasure-mutants: $(FIX_DESIGN)
+	python3 eco/mutants.py --source $(FIX_SOURCE) --work $(FIX)/mutants
+
 # Sign-off of the ECO layout and of the IHP reference of the copy, alone
 ERASURE_SIGNOFF_CONFIG ?= signoff/iliamna_fec_eco.toml
 .PHONY: erasure-ihp-runs

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release record of 1.0 is ``release_1.0.rst``.
+One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release records are ``release_1.0.rst`` and ``release_1.1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +136,13 @@ One row per run that reached a stage worth recording. Slack is in ns at the slow
      - 0
      - 6.08
      - `11_release_signoff.rst`
+   * - 12
+     - release 1.1 ECO on the release 1.0 layout (erasure rule), working build of commit 9e54c78
+     - erasure study; cone copy (26 cells added, 10 swept); SIGNOFF PASS for iliamna_fec_eco, recorded
+     - 0.423 (sign-off)
+     - 0
+     - 0.079 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `12_erasure_eco.rst`
