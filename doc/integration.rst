@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. Its routed netlist holds 56,307 placed standard cells (fill, decap and taps aside) and nine SRAM macros. It runs its core at 80 MHz and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
+iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. The release for the chip is 1.1, which is release 1.0 with the erasure rule of the RS decoder changed by an ECO on the released layout. Its routed netlist holds 56,323 placed standard cells (fill, decap and taps aside) and nine SRAM macros. It runs its core at 80 MHz and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
 
-Unless a figure names another source, it comes from release 1.0: ``make handoff`` on the build of run 11 (commit 4c6b243, a clean checkout), whose whole sign-off run gave SIGNOFF PASS. The hand-off SPEF is sign-off's extraction of the same layout (the kit's calibre rules, maximum at ss_100C_1v60 and minimum at ff_n40C_1v95, with the kit's via resistances), and the hand-off sessions time each corner with the block's own constraints. Their worst setup slack at ss_100C_1v60 equals sign-off's (+0.422 against +0.423 ns). Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
+Unless a figure names another source, it comes from release 1.1: ``make handoff`` on the build of run 13 (commit 1ebdc3a, a clean checkout), whose whole sign-off runs gave SIGNOFF PASS for both releases. The ECO added 26 cells beside the RS engine and removed 10, and moved no other cell and no clock tree cell, so the outline, pins, grid, clock trees and port timing are those of release 1.0, and the abstract is release 1.0's to the byte. The hand-off SPEF is sign-off's extraction of the same layout (the kit's calibre rules, maximum at ss_100C_1v60 and minimum at ff_n40C_1v95, with the kit's via resistances), and the hand-off sessions time each corner with the block's own constraints. Their worst setup slack at ss_100C_1v60 equals sign-off's (+0.422 against +0.423 ns). Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
 
 Outline and pins
 ----------------
@@ -71,10 +71,10 @@ Every port budget is counted from the block's mean register clock arrival, not f
 =============  ================================  ======  =======  ================  ==============
 Interface      Ports                             Input   Output   Setup, ss (ns)    Hold, ff (ns)
 =============  ================================  ======  =======  ================  ==============
-demodulator    ``sample_*``, ``descriptor_*``    5.0     5.0      2.372 / 3.586     0.102 / 0.631
-MAC            ``byte_*``, ``status_*``          5.6     5.6      1.796 / 2.593     0.247 / 0.518
+demodulator    ``sample_*``, ``descriptor_*``    5.0     5.0      2.372 / 3.587     0.102 / 0.631
+MAC            ``byte_*``, ``status_*``          5.6     5.6      1.796 / 2.593     0.248 / 0.518
 register ring  ``ring_in``, ``ring_out``         20.0    20.0     28.489 / 26.589   0.112 / 0.679
-scan           ``scan_in``, ``scan_out``         5.0     5.6      2.809 / 2.828     0.290 / 0.381
+scan           ``scan_in``, ``scan_out``         5.0     5.6      2.808 / 2.829     0.291 / 0.381
 =============  ================================  ======  =======  ================  ==============
 
 Input and output budgets are the external delays in ns that the block allows, min delays are 0, and slack is given as input / output in functional mode. The register ring budget is on ``ring_clk`` (50 ns), and chain 7's scan ports are on ``ring_clk`` with 5.0 and 5.6 ns. Every ready and valid output leaves a register, and ``byte_ready`` and ``status_ready`` reach the load enables of the output registers directly, so the MAC's ready inputs are not registered inside the block. Outputs are timed into 0.02 pF on the MAC side and 0.01 pF elsewhere, and inputs are driven by a sky130_fd_sc_hd__buf_4. Some port buffers stand a few hundred um inside the edge, so an input pin can present up to 0.139 pF (``descriptor_data[7]``); the timing views give each pin's capacitance.
@@ -108,7 +108,7 @@ In shift mode the worst setup slack was 4.167 ns (ss) and the worst hold slack 0
 Hand-off files
 --------------
 
-``make handoff`` writes the views below into ``build/handoff/``, with a SHA256SUMS file over them. The checksums of release 1.0 are in its release record (runs/). It reads the routed database after the electrical ECO (``build/eco/eco.odb`` and ``eco.gds``) and the IHP netlist as they stand, never rebuilds them, and stops with a message when one is missing. ``make gds`` and ``make ihp-synth`` build those inputs, and ``BUILD=DIR`` points all three at another build folder.
+``make handoff`` writes the views below into ``build/handoff/``, with a SHA256SUMS file over them. The checksums of each release are in its release record (runs/). It reads the routed database of the release 1.1 ECO (``build/erasure_eco/layout/eco.odb`` and ``eco.gds``) and the IHP netlist of the same sources as they stand, never rebuilds them, and stops with a message when one is missing. ``make erasure-gds`` and ``make erasure-ihp-synth`` build those inputs, and ``BUILD=DIR`` points all three at another build folder. The views of release 1.0 are written by the same target at tag ``v1.0``.
 
 ==========================================  ==================================================================
 File                                        Contents
@@ -128,7 +128,7 @@ File                                        Contents
 
 Each SDC is written from the project's constraints with the clock trees built and both corners loaded, so the port budgets stand as numbers against a reference pin and need none of the project's scripts. Each timing view is written in a session with only its own corner loaded, because with both loaded the fast view would take the slow clock-to-output and hide hold misses at the top. Each view is written from the functional SDC with its ``set_driving_cell`` lines removed, because a driver on the clock port would be counted into every arc. The views leave out the exceptions that end on a clock (the bounds between ``clk`` and ``ring_clk``, and their hold exceptions), so they are pessimistic on those crossings. The shift mode has no view, and its timing must be taken from the netlist, the SPEF and the shift SDC.
 
-The session logs in ``build/handoff/work/`` give each corner's slack and the clock and port figures above. The flow scripts are ``flow/handoff_layout.tcl``, ``flow/handoff_sdc.tcl`` and ``flow/handoff_liberty.tcl``. The SPEF files are copies of the closure report's extraction (``flow/extract.tcl``), which is sign-off's.
+The session logs in ``build/handoff/work/`` give each corner's slack and the clock and port figures above. The flow scripts are ``flow/handoff_layout.tcl``, ``flow/handoff_sdc.tcl`` and ``flow/handoff_liberty.tcl``. The SPEF files are copies of the closure report's extraction (``flow/extract.tcl``), which is sign-off's, with the date line left empty, so that, as for the GDS, a rebuild gives the same checksum.
 
 Other checks
 ------------
@@ -139,11 +139,11 @@ Other checks
 View checks
 -----------
 
-``make handoff`` ends by running ``scripts/check_handoff.py`` on the views that it wrote. The check holds the abstract and the netlist to the layout, and the timing views and the parasitics to a sign-off run of the same layout, named by ``HANDOFF_SIGNOFF`` (default ``build/signoff/iliamna_fec``). It fails, naming the item, on every mismatch and on any file, section or line that it cannot read. ``make handoff-check-damaged`` copies the views, moves ``ring_in`` 20 um along the north edge of the abstract and deletes the late clock-to-output arc of ``byte_valid`` from the slow view, and passes only when the check then fails with both items named.
+``make handoff`` ends by running ``scripts/check_handoff.py`` on the views that it wrote. The check holds the abstract and the netlist to the layout, and the timing views and the parasitics to a sign-off run of the same layout, named by ``HANDOFF_SIGNOFF`` (default ``build/signoff/iliamna_fec_eco``). It fails, naming the item, on every mismatch and on any file, section or line that it cannot read. ``make handoff-check-damaged`` copies the views, moves ``ring_in`` 20 um along the north edge of the abstract and deletes the late clock-to-output arc of ``byte_valid`` from the slow view, and passes only when the check then fails with both items named.
 
 The check compares the following:
 
-- Abstract against the layout's DEF (``build/eco/eco.def``). Every signal pin must have the layer and rectangle of its DEF pin, and so the same edge. ``VDD`` and ``VSS`` must lie on met5 alone, with exactly the DEF's pin shapes. SIZE must equal the die. On every obstructed layer, and on every routing layer of the kit, the obstruction must cover the outline less the keep-out, with no rectangle in the keep-out.
+- Abstract against the layout's DEF (``build/erasure_eco/layout/eco.def``). Every signal pin must have the layer and rectangle of its DEF pin, and so the same edge. ``VDD`` and ``VSS`` must lie on met5 alone, with exactly the DEF's pin shapes. SIZE must equal the die. On every obstructed layer, and on every routing layer of the kit, the obstruction must cover the outline less the keep-out, with no rectangle in the keep-out.
 - Timing views against flat timing. For every port with a budget in the functional hand-off SDC, at each corner, a slack is computed from the view's arcs under that SDC's period, uncertainty and port delays, and compared with the same port's slack in the sign-off run's timing reports (``timing/func/CORNER/sta.tsv``). The register outside the block is clocked at the flat arrival of the SDC's reference pin. Each input and the clock pin are driven by the kit's ``sky130_fd_sc_hd__buf_4`` of the same corner into the pin's capacitance, and only the load-dependent part of its delay counts, as in the flat run. The SDC's derates (0.95 and 1.05) are applied to the clock-to-output arcs, because the views carry those without derate, and not to the setup and hold arcs, which already include it. An output's load is its ``set_load`` plus the pin's own capacitance, because the view's load axis starts at that capacitance. The tolerance is 50 ps, the hold uncertainty.
 - An output is an endpoint of the reports, so its flat figure is exact. The reports keep one path per endpoint, so an input's flat figure is only a bound on its worst slack. A view that reads above the bound by more than 50 ps fails. An input that reads below its bound by more, or that starts no reported path, is listed as not decided.
 - The fast view must hold the fast clock-to-output: every late clock-to-output arc of the ff view must lie below the early arc of the ss view, and each view's nominal temperature and voltage must match its corner.
@@ -153,7 +153,7 @@ The check compares the following:
 Results
 ~~~~~~~
 
-On the release build (run 11) the check passed. Differences are view minus flat, in ns.
+On the release build of release 1.1 (run 13) the check passed. Differences are view minus flat, in ns.
 
 =======================  ====================================================================  ======
 Item                     Result                                                                Status
@@ -161,9 +161,9 @@ Item                     Result                                                 
 signal pins              113 as in the DEF (west 60, east 29, north 24, south 0)               pass
 supply pins              ``VDD`` and ``VSS``, 73 met5 shapes each, as in the DEF               pass
 outline and obstruction  3,019.2 x 2,012.8 um, an L on 8 layers, keep-out open                 pass
-netlist                  56,316 instances and 220,290 connections equal                        pass
-SPEF, ss_100C_1v60       57,745 nets, total C 796.910 pF and R 7,839.2 kohm, every net equal   pass
-SPEF, ff_n40C_1v95       57,745 nets, total C 644.436 pF and R 5,898.2 kohm, every net equal   pass
+netlist                  56,332 instances and 220,316 connections equal                        pass
+SPEF, ss_100C_1v60       57,761 nets, total C 797.067 pF and R 7,840.3 kohm, every net equal   pass
+SPEF, ff_n40C_1v95       57,761 nets, total C 644.555 pF and R 5,899.1 kohm, every net equal   pass
 Liberty, ss_100C_1v60    140 figures; outputs within -0.012 (``scan_out[6]`` setup)            pass
 Liberty, ff_n40C_1v95    139 figures; outputs within -0.004 (``status_data[4]`` setup)         pass
 fast view                38 outputs, every ff arc below the ss arc                             pass
@@ -171,7 +171,7 @@ fast view                38 outputs, every ff arc below the ss arc              
 
 The largest difference on an output is 12 ps, with the view the more pessimistic, and no input reads above its flat bound by more than 50 ps. That is acceptable because 50 ps is the hold uncertainty that every block path carries, so a top timed from the views cannot pass a hold miss that flat timing would see by more than that margin. Inputs can read well below their bound (down to -0.445 ns on the setup of ``sample_valid`` at ss). Such a figure is either a pessimistic view or a port whose worst path ends where the reports kept another input's path, and the check cannot tell which. ``rst_n`` and ``ring_rst_n`` have arcs but no budget, and are not compared.
 
-The same check on the layout of run 10 failed on one item, the hold of ``scan_in[5]`` at ss_100C_1v60, which the view read 98 ps above flat timing. That input had no buffer at its pin and drove 0.174 pF of wire, which the view lumps into the pin's capacitance. The scan inputs get buffers at their pins since commit 802a4c3. The timing repair later replaced five of the eight with its own buffers, further inside. ``make handoff-check-damaged`` failed the check as required, naming ``ring_in`` and the missing arc of ``byte_valid``.
+Release 1.0's views (run 11) passed the same check with the same Liberty figures. The same check on the layout of run 10 failed on one item, the hold of ``scan_in[5]`` at ss_100C_1v60, which the view read 98 ps above flat timing. That input had no buffer at its pin and drove 0.174 pF of wire, which the view lumps into the pin's capacitance. The scan inputs get buffers at their pins since commit 802a4c3. The timing repair later replaced five of the eight with its own buffers, further inside. ``make handoff-check-damaged`` failed the check as required, naming ``ring_in`` and the missing arc of ``byte_valid``.
 
 Metal fill
 ----------
@@ -185,7 +185,7 @@ The kit's density deck bounds each layer from above only. It takes the clear are
 
 The deck has no minimum density and no sliding window, so no deck of the kit checks on the block the minimum density that the chip's fill is there to reach.
 
-The sign-off configuration runs the density deck with the main deck (``density = true``), so it ran on the GDS that is handed off, in run 11:
+The sign-off configuration runs the density deck with the main deck (``density = true``), so it ran on the GDS that is handed off, in run 13 (release 1.0's GDS gave the same figures in run 11):
 
 =====  ==========  ==========  =======
 Layer  Clear area  Limit       Markers

@@ -146,3 +146,13 @@ One row per run that reached a stage worth recording. Slack is in ns at the slow
      - 0
      - 6.08
      - `12_erasure_eco.rst`
+   * - 13
+     - commit 1ebdc3a, clean checkout, release 1.1 (ECO) and release 1.0 rebuilt
+     - make signoff --release: SIGNOFF PASS for iliamna_fec and iliamna_fec_eco; 90 min, 12.1 GB peak; release 1.0 GDS digest repeated; hand-off views checked
+     - 0.423 (sign-off)
+     - 0
+     - 0.079 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `13_release_1.1_signoff.rst`
