@@ -18,7 +18,7 @@ A codeword with at most 2t - 1 weak bytes is decoded with those bytes as erasure
 
 With rho erasures and e errors in the other bytes a codeword is corrected when 2e + rho <= 2t. With rho = 2t - 1 a single error outside the erasures is always detected, and the codeword fails rather than decoding to wrong bytes. A codeword in fallback is corrected when at most t of its bytes are wrong, weak or not. Beyond these bounds a codeword can fail or, with bounded-distance decoding, be miscorrected.
 
-We take errors-only decoding for exactly 2t weak bytes because it corrected more codewords than the alternative of erasing the 2t - 1 weakest, in a model study over the channel cases and the workload for both codes (runs record 12). Erasing the 2t - 1 weakest keeps one check byte too, but it can correct no further error, and at the reset threshold every weak byte has the same reliability, so the byte left out is arbitrary. Release 1.0 erased all 2t weak bytes, which left no check byte, so that one further error in a strong byte was miscorrected under a good status word.
+We take errors-only decoding for exactly 2t weak bytes because, in a model study (run record 12), it corrected at least as many codewords as the alternative of erasing the 2t - 1 weakest over the channel cases and the workload with both codes, and more in a draw of single codewords unless nearly all weak bytes were wrong. Erasing the 2t - 1 weakest keeps one check byte too, but it can correct no further error, and at the reset threshold every weak byte has the same reliability, so the byte left out is arbitrary. Release 1.0 erased all 2t weak bytes, which left no check byte, so that one further error in a strong byte was miscorrected under a good status word.
 
 The rule has two costs, both seen in the study. A codeword whose 2t weak bytes hold more than t errors now fails, even when they all lie in the check bytes and the message is right. A codeword that fails gives the re-estimator no points, so a neighbouring codeword that release 1.0 corrected in a later pass with estimates from a miscorrected one can now fail too.
 
