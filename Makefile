@@ -233,8 +233,6 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def --out build/signoff/ci-early
 	$(MAKE) ihp-synth
 	signoff run signoff/iliamna_fec_ihp.toml --early $(BUILD)/ihp/synth/synth.v --out build/signoff/ci-ihp-early
-	$(MAKE) erasure-source
-	signoff run $(ERASURE_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-eco-bench
 
 # PROJECT CHECKS
 # Scan shift, reset X check and clock report: what the sign-off command does not measure.
@@ -254,24 +252,25 @@ clock-report: $(CLOCK_DEF) $(BUILD)/eco/eco.max.spef $(BUILD)/eco/eco.min.spef
 	mkdir -p $(CHECKS)/clock
 	CORNER=slow SPEF=$(BUILD)/eco/eco.max.spef SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_slow.log 2>&1 || { tail -5 $(CHECKS)/clock_slow.log; exit 1; }
 	CORNER=fast SPEF=$(BUILD)/eco/eco.min.spef SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_fast.log 2>&1 || { tail -5 $(CHECKS)/clock_fast.log; exit 1; }
-checks: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report
+# The model's own tests, which also hold the committed cases to the generator, and the RS unit bench.
+.PHONY: model-test unit-rs
+model-test:
+	python3 -m model.test_model
+unit-rs:
+	python3 tests/unit/rs/run.py
+checks: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report model-test unit-rs
 
 # SIGN-OFF
-# Both levels are built from a clean build to GDS: release 1.0, and the functional ECO of release 1.1 on its layout (below).
-# The two whole sign-off runs then go side by side, each with its log in the build folder, and the IHP runs and the
-# project's own checks of both levels follow. The IHP reference is synthesized only: its bench and gate-level runs, its
-# constraints on the synthesized netlist, and the timing of release 1.0's netlist with ideal and placed wires.
-# SIGNOFF_FLAGS passes --release or --record to both blocks' runs.
-signoff: gds ihp-synth erasure-gds erasure-ihp-synth
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 & release=$$!; \
-	signoff run $(ERASURE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/erasure_signoff.log 2>&1 & eco=$$!; \
-	wait $$release; release_status=$$?; wait $$eco; eco_status=$$?; \
-	tail -n 1 $(BUILD)/signoff.log $(BUILD)/erasure_signoff.log; test $$release_status -eq 0 && test $$eco_status -eq 0
+# The block is built from a clean build to GDS and judged in one whole sign-off run, with its log in the build folder.
+# The IHP reference is synthesized only: its bench and gate-level runs, its constraints on the synthesized netlist, and
+# the timing of its netlist with ideal and placed wires. The project's own checks follow.
+# SIGNOFF_FLAGS passes --release or --record to the block's run.
+signoff: gds ihp-synth
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -n 1 $(BUILD)/signoff.log; test $$status -eq 0
 	signoff run signoff/iliamna_fec_ihp.toml --only design,bench,gatesim,size --out build/signoff/iliamna_fec_ihp
 	signoff run signoff/iliamna_fec_ihp.toml --early $(BUILD)/ihp/synth/synth.v --out build/signoff/iliamna_fec_ihp.early
 	$(MAKE) ihp-timing
 	$(MAKE) checks
-	$(MAKE) erasure-ihp-runs erasure-checks
 
 tools-present:
 	@for command in $(REQUIRED_COMMANDS); do command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; done
@@ -284,142 +283,20 @@ $(BUILD)/place/place.png: $(BUILD)/place/place.odb
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/eco
 
-# FUNCTIONAL ECO (RELEASE 1.1)
-# Release 1.1 keeps at least one check byte when erasing. It is an ECO on the released layout: the patches in eco/ are
-# applied to a copy of the sources, the copy is synthesized with the same script, and the fan-in cones of the changed
-# registers are copied into the database that the electrical ECO above wrote. Nothing above this section changes, so
-# make gds still builds release 1.0.
-FIX := $(BUILD)/erasure_eco
-FIX_SOURCE := $(FIX)/source
-FIX_PATCHES := eco/rtl.patch eco/model.patch eco/testbench.patch
-FIX_COPIED := rtl model tb tests designs design.json
-FIX_DESIGN := $(FIX)/design.json
-FIX_IHP_DESIGN := $(FIX)/iliamna_fec_ihp.json
-FIX_RTL := $(addprefix $(FIX_SOURCE)/,$(RTL))
-FIX_LAYOUT := $(FIX)/layout
-.PHONY: erasure-source erasure-synth erasure-layout erasure-gds erasure-ihp-synth erasure-checks erasure-signoff
-
-# Model study behind the rule (outside CI): corrected, failed and miscorrected codewords under the rule of release 1.0 and
-# the two candidates, over the channel cases and the workload with both codes, written to build/erasure_study/study.txt.
-.PHONY: erasure-study
-erasure-study:
-	python3 -m eco.erasure_study
-
-erasure-source: $(FIX_DESIGN)
-$(FIX)/source.sha: FORCE
-	$(call stamp,$(FIX_PATCHES) eco/design_copy.py $(shell find $(FIX_COPIED) -type f -not -path '*/__pycache__/*' | sort))
-$(FIX_DESIGN): $(FIX)/source.sha
-	rm -rf $(FIX_SOURCE)
-	mkdir -p $(FIX_SOURCE)
-	cp -r $(FIX_COPIED) $(FIX_SOURCE)/
-	rm -rf $(FIX_SOURCE)/model/__pycache__
-	for patch in $(FIX_PATCHES); do patch --batch --fuzz=0 --no-backup-if-mismatch -d $(FIX_SOURCE) -p1 < $$patch || exit 1; done
-	python3 eco/design_copy.py $(FIX_SOURCE)/designs/iliamna_fec_ihp.json $(FIX_SOURCE) $(FIX_IHP_DESIGN)
-	python3 eco/design_copy.py $(FIX_SOURCE)/design.json $(FIX_SOURCE) $@
-
-# Synthesis of the copy, with the script and settings of release 1.0
-erasure-synth: $(FIX)/synth/synth.v
-$(FIX)/synth/inputs.sha: $(FIX_DESIGN) $(VIEWS)/done FORCE
-	$(call stamp,$(FIX_RTL) $(SDC_FILES) tools/synth.tcl $(SRAM_LIBS) $(SLOW_LIB),$(TOP) $(SYNTH_DONT_USE) $(call SYNTHESIZE,$(@D)))
-$(FIX)/synth/synth.v: $(FIX)/synth/inputs.sha
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(FIX_RTL)" SYNTH_INCLUDES="" SYNTH_SDC="$(SDC)" \
-	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_MACRO_MODELS="$(SRAM_MODELS)" \
-	$(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(@D)/synth.log
-
-# Cone copy on the released database
-# The released layout has no spare cells, so every cone cell is a new cell on every layer. Unchanged cells are held
-# in place by the ECO round, and only nets on new cells or on cells that were swept are routed again.
-erasure-layout: $(FIX_LAYOUT)/eco.odb
-$(FIX_LAYOUT)/edits.tcl: $(FIX)/synth/synth.v eco/cones.py eco/registers.txt
-	mkdir -p $(@D)
-	python3 eco/cones.py --netlist $< --registers eco/registers.txt --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
-	  --prefix eco_ --tcl $@ --report $(@D)/cones.txt
-$(FIX_LAYOUT)/inputs.sha: $(BUILD)/eco/eco.odb $(FIX_LAYOUT)/edits.tcl FORCE
-	$(call stamp,$(BUILD)/eco/eco.def $(FIX_LAYOUT)/edits.tcl flow/eco.tcl flow/open.tcl $(SDC_FILES))
-$(FIX_LAYOUT)/eco.odb: $(FIX_LAYOUT)/inputs.sha
-	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/eco/eco.odb STAGE_OUT=$(@D) ECO_EDITS=$(@D)/edits.tcl ECO_CELLS=$(@D)/cells.txt \
-	  $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
-	@grep -h '^eco:' $(@D)/eco.log
-
-# Extraction, closure report and GDS of the ECO layout, as for release 1.0
-erasure-gds: $(FIX_LAYOUT)/eco.gds $(FIX_LAYOUT)/closure.rpt
-$(FIX_LAYOUT)/extract.sha: $(FIX_LAYOUT)/eco.odb FORCE
-	$(call stamp,$(FIX_LAYOUT)/eco.def $(EXTRACTION_INPUTS))
-$(FIX_LAYOUT)/eco.%.spef: $(FIX_LAYOUT)/extract.sha
-	$(call extract,$(FIX_LAYOUT)/eco.def,$*,$@)
-$(FIX_LAYOUT)/closure.rpt: $(FIX_LAYOUT)/eco.max.spef $(FIX_LAYOUT)/eco.min.spef flow/closure_report.tcl flow/report.tcl $(SDC_FILES)
-	REPORT=closure SDC=$(SDC) SLOW_SPEF=$(FIX_LAYOUT)/eco.max.spef FAST_SPEF=$(FIX_LAYOUT)/eco.min.spef STAGE_IN=$(FIX_LAYOUT)/eco.odb STAGE_OUT=$(@D) \
-	  $(PNR) flow/closure_report.tcl > $(@D)/closure.log 2>&1 || { tail -30 $(@D)/closure.log; exit 1; }
-	@head -1 $@
-$(FIX_LAYOUT)/gds.sha: $(FIX_LAYOUT)/eco.odb FORCE
-	$(call stamp,$(FIX_LAYOUT)/eco.def flow/stream.py $(SRAM_LEFS))
-$(FIX_LAYOUT)/eco.gds: $(FIX_LAYOUT)/gds.sha
-	klayout -zz -rd def_file=$(FIX_LAYOUT)/eco.def -rd out=$@ -rd tech_lef=$(TECH_LEF) -rd cell_lef=$(CELL_LEF) \
-	  -rd macro_lefs="$(SRAM_LEFS)" -rd layer_map=$(PLATFORM)/sky130hd.lyt \
-	  -rd gds="$(PLATFORM)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -r flow/stream.py > $(FIX_LAYOUT)/stream.log 2>&1 || { tail -30 $(FIX_LAYOUT)/stream.log; exit 1; }
-
-# IHP reference of the copy
-FIX_IHP_RTL := $(addprefix $(FIX_SOURCE)/,$(IHP_RTL))
-erasure-ihp-synth: $(FIX)/ihp/synth/synth.v
-$(FIX)/ihp/synth/inputs.sha: $(FIX_DESIGN) FORCE
-	$(call stamp,$(FIX_IHP_DESIGN) $(FIX_IHP_RTL) $(IHP_SDC) tools/synth.tcl $(IHP_LIBS),$(IHP_DONT_USE) $(call SYNTHESIZE,$(@D)))
-$(FIX)/ihp/synth/synth.v: $(FIX)/ihp/synth/inputs.sha
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(FIX_IHP_RTL)" SYNTH_INCLUDES="" SYNTH_SDC="$(IHP_SDC)" \
-	SYNTH_LIBS="$(IHP_LIBS)" SYNTH_LEFS="$(IHP_LEFS)" SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_MACRO_MODELS="$(IHP_MODELS)" \
-	$(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(@D)/synth.log
-
-# Project checks on the ECO: scan shift, reset X checks and clock report
-FIX_CHECKS := $(FIX)/checks
-# The model's own tests, which also hold the committed cases to the patched generator, and the RS unit bench run in the copy.
-.PHONY: erasure-model-test erasure-unit-rs
-erasure-model-test: $(FIX_DESIGN)
-	cd $(FIX_SOURCE) && python3 -m model.test_model
-erasure-unit-rs: $(FIX_DESIGN)
-	cd $(FIX_SOURCE) && python3 tests/unit/rs/run.py
-
-erasure-checks: $(FIX_LAYOUT)/eco.odb $(FIX)/synth/synth.v $(FIX_LAYOUT)/eco.max.spef $(FIX_LAYOUT)/eco.min.spef erasure-model-test erasure-unit-rs
-	$(SCAN_SHIFT) $(FIX_LAYOUT)/eco.odb $(BUILD)/place/chains.tsv $(FIX_CHECKS)/scan
-	$(XCHECK) $(FIX_CHECKS)/xcheck_rtl rtl $(FIX_RTL)
-	$(XCHECK) $(FIX_CHECKS)/xcheck_synth netlist $(FIX)/synth/synth.v
-	$(XCHECK) $(FIX_CHECKS)/xcheck_routed netlist $(FIX_LAYOUT)/eco.odb
-	mkdir -p $(FIX_CHECKS)/clock
-	CORNER=slow SPEF=$(FIX_LAYOUT)/eco.max.spef SDC=$(SDC) STAGE_IN=$(FIX_LAYOUT)/eco.def STAGE_OUT=$(FIX_CHECKS)/clock $(PNR) flow/clock_report.tcl > $(FIX_CHECKS)/clock_slow.log 2>&1 || { tail -5 $(FIX_CHECKS)/clock_slow.log; exit 1; }
-	CORNER=fast SPEF=$(FIX_LAYOUT)/eco.min.spef SDC=$(SDC) STAGE_IN=$(FIX_LAYOUT)/eco.def STAGE_OUT=$(FIX_CHECKS)/clock $(PNR) flow/clock_report.tcl > $(FIX_CHECKS)/clock_fast.log 2>&1 || { tail -5 $(FIX_CHECKS)/clock_fast.log; exit 1; }
-
-# Three mutants of the changed RTL lines, each run on the erasures test in a copy of its own, and the unchanged copy,
-# which must pass (about 6 min, outside make signoff).
-.PHONY: erasure-mutants
-erasure-mutants: $(FIX_DESIGN)
-	python3 eco/mutants.py --source $(FIX_SOURCE) --work $(FIX)/mutants
-
-# Sign-off of the ECO layout and of the IHP reference of the copy, alone
-ERASURE_SIGNOFF_CONFIG ?= signoff/iliamna_fec_eco.toml
-.PHONY: erasure-ihp-runs
-erasure-signoff: erasure-gds erasure-ihp-synth
-	signoff run $(ERASURE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) erasure-ihp-runs erasure-checks
-erasure-ihp-runs: erasure-ihp-synth
-	signoff run signoff/iliamna_fec_ihp_eco.toml --only design,bench,gatesim,size --out build/signoff/iliamna_fec_ihp_eco
-	signoff run signoff/iliamna_fec_ihp_eco.toml --early $(FIX)/ihp/synth/synth.v --out build/signoff/iliamna_fec_ihp_eco.early
-
 # HAND-OFF
-# Views for chip integration from the release 1.1 layout (the functional ECO on the released database) and the IHP netlist
-# of the same sources. This section never rebuilds its inputs, and stops when one is missing.
+# Views for chip integration from the layout that sign-off judges and the IHP netlist of the same sources. This section never rebuilds its inputs, and stops when one is missing.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_DB := $(FIX_LAYOUT)/eco.odb
-HANDOFF_DEF := $(FIX_LAYOUT)/eco.def
-HANDOFF_GDS := $(FIX_LAYOUT)/eco.gds
-IHP_NETLIST := $(FIX)/ihp/synth/synth.v
+HANDOFF_DB := $(BUILD)/eco/eco.odb
+HANDOFF_DEF := $(BUILD)/eco/eco.def
+HANDOFF_GDS := $(BUILD)/eco/eco.gds
+IHP_NETLIST := $(BUILD)/ihp/synth/synth.v
 SLOW_CORNER := ss_100C_1v60
 FAST_CORNER := ff_n40C_1v95
 CORNER_LIB_$(SLOW_CORNER) := $(SLOW_LIB)
 CORNER_LIB_$(FAST_CORNER) := $(FAST_LIB)
-HANDOFF_SPEF_$(SLOW_CORNER) := $(FIX_LAYOUT)/eco.max.spef
-HANDOFF_SPEF_$(FAST_CORNER) := $(FIX_LAYOUT)/eco.min.spef
+HANDOFF_SPEF_$(SLOW_CORNER) := $(BUILD)/eco/eco.max.spef
+HANDOFF_SPEF_$(FAST_CORNER) := $(BUILD)/eco/eco.min.spef
 HANDOFF_INPUTS := $(HANDOFF_DB) $(HANDOFF_GDS) $(IHP_NETLIST) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(HANDOFF_SPEF_$(SLOW_CORNER)) $(HANDOFF_SPEF_$(FAST_CORNER))
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .pg.v .func.sdc .shift.sdc .$(SLOW_CORNER).spef .$(FAST_CORNER).spef .$(SLOW_CORNER).lib .$(FAST_CORNER).lib) \
   $(HANDOFF)/ihp/$(TOP).v
@@ -464,7 +341,7 @@ $(HANDOFF)/$(TOP).%.lib: $(HANDOFF)/$(TOP).%.spef $(HANDOFF_WORK)/$(TOP).func.sd
 
 # VIEW CHECKS
 # The abstract, the timing views, the netlist and the parasitics are held to the layout and to the sign-off run that judged it.
-HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_eco
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
 HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --signoff $(HANDOFF_SIGNOFF) --layout $(HANDOFF_DEF) \
   --sdc $(HANDOFF)/$(TOP).func.sdc --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
   --corner $(SLOW_CORNER) $(SLOW_LIB) --corner $(FAST_CORNER) $(FAST_LIB)

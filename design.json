@@ -86,6 +86,7 @@
    "+test=psk8",
    "+test=estimator",
    "+test=failing",
+   "+test=erasures",
    "+test=framing",
    "+test=backpressure +seed=1",
    "+test=backpressure +seed=2",

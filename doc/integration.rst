@@ -108,7 +108,7 @@ In shift mode the worst setup slack was 4.167 ns (ss) and the worst hold slack 0
 Hand-off files
 --------------
 
-``make handoff`` writes the views below into ``build/handoff/``, with a SHA256SUMS file over them. The checksums of each release are in its release record (runs/). It reads the routed database of the release 1.1 ECO (``build/erasure_eco/layout/eco.odb`` and ``eco.gds``) and the IHP netlist of the same sources as they stand, never rebuilds them, and stops with a message when one is missing. ``make erasure-gds`` and ``make erasure-ihp-synth`` build those inputs, and ``BUILD=DIR`` points all three at another build folder. The views of release 1.0 are written by the same target at tag ``v1.0``.
+``make handoff`` writes the views below into ``build/handoff/``, with a SHA256SUMS file over them. The checksums of each release are in its release record (runs/). It reads the routed database (``build/eco/eco.odb`` and ``eco.gds``) and the IHP netlist of the same sources as they stand, never rebuilds them, and stops with a message when one is missing. ``make gds`` and ``make ihp-synth`` build those inputs, and ``BUILD=DIR`` points all three at another build folder. The views of releases 1.0 and 1.1 are written by the same target at their commits (23b3065 and 1ca063d).
 
 ==========================================  ==================================================================
 File                                        Contents
@@ -143,7 +143,7 @@ View checks
 
 The check compares the following:
 
-- Abstract against the layout's DEF (``build/erasure_eco/layout/eco.def``). Every signal pin must have the layer and rectangle of its DEF pin, and so the same edge. ``VDD`` and ``VSS`` must lie on met5 alone, with exactly the DEF's pin shapes. SIZE must equal the die. On every obstructed layer, and on every routing layer of the kit, the obstruction must cover the outline less the keep-out, with no rectangle in the keep-out.
+- Abstract against the layout's DEF (``build/eco/eco.def``). Every signal pin must have the layer and rectangle of its DEF pin, and so the same edge. ``VDD`` and ``VSS`` must lie on met5 alone, with exactly the DEF's pin shapes. SIZE must equal the die. On every obstructed layer, and on every routing layer of the kit, the obstruction must cover the outline less the keep-out, with no rectangle in the keep-out.
 - Timing views against flat timing. For every port with a budget in the functional hand-off SDC, at each corner, a slack is computed from the view's arcs under that SDC's period, uncertainty and port delays, and compared with the same port's slack in the sign-off run's timing reports (``timing/func/CORNER/sta.tsv``). The register outside the block is clocked at the flat arrival of the SDC's reference pin. Each input and the clock pin are driven by the kit's ``sky130_fd_sc_hd__buf_4`` of the same corner into the pin's capacitance, and only the load-dependent part of its delay counts, as in the flat run. The SDC's derates (0.95 and 1.05) are applied to the clock-to-output arcs, because the views carry those without derate, and not to the setup and hold arcs, which already include it. An output's load is its ``set_load`` plus the pin's own capacitance, because the view's load axis starts at that capacitance. The tolerance is 50 ps, the hold uncertainty.
 - An output is an endpoint of the reports, so its flat figure is exact. The reports keep one path per endpoint, so an input's flat figure is only a bound on its worst slack. A view that reads above the bound by more than 50 ps fails. An input that reads below its bound by more, or that starts no reported path, is listed as not decided.
 - The fast view must hold the fast clock-to-output: every late clock-to-output arc of the ff view must lie below the early arc of the ss view, and each view's nominal temperature and voltage must match its corner.

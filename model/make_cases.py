@@ -10,6 +10,7 @@ from multiprocessing import Pool
 
 from model import channel
 from model import interleaver
+from model import rs
 from model import transmitter
 from model.iliamna_fec import (DEFAULT_CONTROL, Descriptor, IliamnaFec, received_codewords, sample_word, split_sample,
                                split_status)
@@ -204,6 +205,45 @@ def weak_and_wrong(codeword, weak, wrong, threshold):
     return check
 
 
+def byte_counts(codeword, threshold, weak, weak_wrong, strong_wrong):
+    """Bytes of one codeword in pass 1 with reliability below threshold, the wrong ones among them, and the wrong
+    ones among the rest."""
+    def check(result, sent):
+        values, reliabilities = received_codewords(sent.descriptor, result.bits[0])[codeword]
+        found = [0, 0, 0]
+        for value, sent_value, reliability in zip(values, sent.codewords[codeword], reliabilities):
+            low = reliability < threshold
+            found[0] += low
+            found[1] += low and value != sent_value
+            found[2] += not low and value != sent_value
+        if found != [weak, weak_wrong, strong_wrong]:
+            return (f"{found[0]} bytes below {threshold}, {found[1]} of them wrong, {found[2]} other wrong bytes, "
+                    f"not {weak}, {weak_wrong} and {strong_wrong}")
+        return None
+    return check
+
+
+def no_fallback(codeword):
+    def check(result, sent):
+        entry = result.codewords[codeword]
+        if not entry.decoded or entry.fallback:
+            return f"codeword {codeword} did not decode without the fallback"
+        return None
+    return check
+
+
+def miscorrects_all_erased(codeword, threshold):
+    """With every weak byte of pass 1 erased, even 2t of them, the codeword decodes to wrong bytes."""
+    def check(result, sent):
+        values, reliabilities = received_codewords(sent.descriptor, result.bits[0])[codeword]
+        weak = [position for position, reliability in enumerate(reliabilities) if reliability < threshold]
+        ok, corrected, _ = rs.decode_with_erasures(values, weak, sent.descriptor.t)
+        if not ok or list(corrected) == list(sent.codewords[codeword]):
+            return f"codeword {codeword} with all {len(weak)} weak bytes erased is not miscorrected"
+        return None
+    return check
+
+
 def passes(count):
     def check(result, sent):
         return None if result.passes == count else f"{result.passes} passes, not {count}"
@@ -360,6 +400,75 @@ def case_weak_bytes():
                 control=0x0057)
 
 
+def erasure_block(tag, description, rs_code, faded, jammed, checks):
+    """BPSK 16 x 128, one codeword of 127 bytes, pass limit 1, with faded and jammed byte ranges."""
+    shapes = [fade_bytes(first, end, 0.025) for first, end in faded]
+    shapes += [jam_bytes(first, end, 300.0) for first, end in jammed]
+    return good_block(tag, description, 1, 16, 128, [127], rs_code=rs_code, pass_limit=1, shape=combine(*shapes),
+                      checks=checks)
+
+
+def erasure_limit_blocks(first, rs_code, tags, wrong):
+    """The six blocks of one code, from block number first. wrong holds the wrong weak bytes of each."""
+    t = 8 if rs_code == 0 else 4
+    code = f"BPSK 16 x 128, RS(127,{127 - 2 * t}), pass limit 1"
+    double = [(40, 40 + 2 * t)]
+    fewer = [(40, 39 + 2 * t)]
+    double_text = f"bytes 40 to {39 + 2 * t} faded, {2 * t} weak bytes"
+    fewer_text = f"bytes 40 to {38 + 2 * t} faded, {2 * t - 1} weak bytes"
+    return [
+        erasure_block(f"erasure_limit/{first}/{tags[0]}",
+                      f"{code}: the check bytes {127 - 2 * t} to 126 faded, {2 * t} weak bytes with {wrong[0]} "
+                      f"wrong, byte 100 jammed: decoded for errors only with the fallback flag. With all {2 * t} "
+                      f"weak bytes erased it would be miscorrected under a good status, with byte 100 left wrong",
+                      rs_code, [(127 - 2 * t, 127)], [(100, 101)],
+                      [byte_counts(0, 3, 2 * t, wrong[0], 1), falls_back(0), corrects, miscorrects_all_erased(0, 3)]),
+        erasure_block(f"erasure_limit/{first + 1}/{tags[1]}",
+                      f"{code}: {fewer_text} with {wrong[1]} wrong, byte 100 jammed: fails", rs_code, fewer,
+                      [(100, 101)], [byte_counts(0, 3, 2 * t - 1, wrong[1], 1), fails(0)]),
+        erasure_block(f"erasure_limit/{first + 2}/{tags[2]}",
+                      f"{code}: {fewer_text} with {wrong[2]} wrong: decoded with all of them erased", rs_code, fewer,
+                      [], [byte_counts(0, 3, 2 * t - 1, wrong[2], 0), no_fallback(0), corrects]),
+        erasure_block(f"erasure_limit/{first + 3}/{tags[3]}",
+                      f"{code}: {double_text} with {wrong[3]} wrong: decoded for errors only with the fallback flag",
+                      rs_code, double, [], [byte_counts(0, 3, 2 * t, wrong[3], 0), falls_back(0), corrects]),
+        erasure_block(f"erasure_limit/{first + 4}/{tags[4]}",
+                      f"{code}: bytes 40 to {40 + 2 * t} faded, {2 * t + 1} weak bytes with {wrong[4]} wrong: "
+                      f"decoded for errors only with the fallback flag", rs_code, [(40, 41 + 2 * t)], [],
+                      [byte_counts(0, 3, 2 * t + 1, wrong[4], 0), falls_back(0), corrects]),
+        erasure_block(f"erasure_limit/{first + 5}/{tags[5]}",
+                      f"{code}: {fewer_text} with {wrong[5]} wrong, bytes 90 and 100 jammed. Two errors beside "
+                      f"{2 * t - 1} erasures are beyond 2e + rho <= 2t, and the codeword fails", rs_code, fewer,
+                      [(90, 91), (100, 101)], [byte_counts(0, 3, 2 * t - 1, wrong[5], 2), fails(0)]),
+    ]
+
+
+def case_erasure_limit():
+    # Faded bytes are weak at threshold 3, and some of them are wrong. A jammed byte is wrong with full
+    # reliability, so it is never erased. The first block of each code fades the check bytes, so that a
+    # miscorrection leaves few wrong message bytes and the testbench still reaches its status word.
+    blocks = erasure_limit_blocks(0, 0, (11, 2, 2, 10, 0, 44), (5, 2, 7, 8, 8, 0)) \
+        + erasure_limit_blocks(6, 1, (39, 11, 12, 0, 1, 49), (3, 3, 6, 4, 4, 0))
+    return Case("erasure_limit", "At most 2t - 1 erasures. A codeword with 2t or 2t + 1 weak bytes decodes for "
+                "errors only, and one error beside 2t - 1 erasures is detected. Two errors beside 2t - 1 erasures, "
+                "beyond the guarantee, fail here.", blocks, control=0x0057)
+
+
+def case_erasure_off():
+    blocks = [
+        erasure_block("erasure_off/0/6", "BPSK 16 x 128, RS(127,111), pass limit 1: bytes 40 to 55 faded, 16 bytes "
+                      "below reliability 3 with 3 wrong, byte 100 jammed: at threshold 0 no byte is weak, and the "
+                      "codeword is decoded for errors only without the fallback flag", 0, [(40, 56)], [(100, 101)],
+                      [byte_counts(0, 3, 16, 3, 1), no_fallback(0), corrects]),
+        erasure_block("erasure_off/1/11", "BPSK 16 x 128, RS(127,119), pass limit 1: bytes 40 to 47 faded, 8 bytes "
+                      "below reliability 3 with 3 wrong, byte 100 jammed: at threshold 0 no byte is weak, and the "
+                      "codeword is decoded for errors only without the fallback flag", 1, [(40, 48)], [(100, 101)],
+                      [byte_counts(0, 3, 8, 3, 1), no_fallback(0), corrects]),
+    ]
+    return Case("erasure_off", "Threshold 0: faded bytes are not erased, and codewords decode for errors only.",
+                blocks, control=0x0054)
+
+
 def case_estimator():
     blocks = [
         good_block("estimator/0/7", "8PSK 1 x 2048, estimate errors: one codeword needs pass 2", 3, 1, 2048,
@@ -413,6 +522,8 @@ CASES = {
     "rs247": case_rs247,
     "failing": case_failing,
     "weak_bytes": case_weak_bytes,
+    "erasure_limit": case_erasure_limit,
+    "erasure_off": case_erasure_off,
     "estimator": case_estimator,
     "framing": case_framing,
     "workload": case_workload,

@@ -83,9 +83,13 @@ def syndromes(received, t):
 
 
 def erasure_positions(reliabilities, t, threshold):
-    """Weak byte positions, the fallback flag and the positions actually erased."""
+    """Positions to erase and the fallback flag.
+
+    At most 2t - 1 weak bytes are erased, so that a check byte is left to detect a further error. With 2t or
+    more weak bytes the codeword falls back to errors only.
+    """
     weak = [i for i, reliability in enumerate(reliabilities) if reliability < threshold]
-    fallback = len(weak) > 2 * t
+    fallback = len(weak) >= 2 * t
     return (weak if not fallback else []), fallback
 
 
@@ -154,26 +158,35 @@ def chien_forney(locator, evaluator, n):
     return roots, corrections
 
 
-def rs_decode(received, reliabilities, t, threshold):
-    """Decode one codeword as the RTL does.
+def decode_with_erasures(received, erasures, t):
+    """Errors-and-erasures decode with the given erasure positions.
 
-    Returns (ok, corrected_bytes, corrected_count, fallback). A failed codeword
-    keeps its received bytes and reports a count of 0.
+    Returns (ok, corrected_bytes, corrected_count). A failed codeword keeps
+    its received bytes and reports a count of 0.
     """
     received = bytes(received)
     n = len(received)
-    erasures, fallback = erasure_positions(reliabilities, t, threshold)
     syndrome = syndromes(received, t)
     if not any(syndrome):
-        return True, received, 0, fallback
+        return True, received, 0
     locator, evaluator, length = key_equation(syndrome, erasures, n, t)
     roots, corrections = chien_forney(locator, evaluator, n)
     if roots != length or 2 * length > 2 * t + len(erasures):
-        return False, received, 0, fallback
+        return False, received, 0
     corrected = bytearray(received)
     for position, value in corrections:
         corrected[position] ^= value
-    return True, bytes(corrected), len(corrections), fallback
+    return True, bytes(corrected), len(corrections)
+
+
+def rs_decode(received, reliabilities, t, threshold):
+    """Decode one codeword as the RTL does.
+
+    Returns (ok, corrected_bytes, corrected_count, fallback).
+    """
+    erasures, fallback = erasure_positions(reliabilities, t, threshold)
+    ok, corrected, count = decode_with_erasures(received, erasures, t)
+    return ok, corrected, count, fallback
 
 
 # UNIT BEHAVIOUR OVER A BLOCK

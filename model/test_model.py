@@ -173,6 +173,67 @@ def test_noisy_block_corrects():
     assert sum(status["corrected"] for status in statuses(outputs)) > 0
 
 
+# ERASURE LIMIT
+
+def weak_codeword(t, seed, weak, wrong):
+    """A 40-byte codeword and its received copy with weak bytes below threshold 3, the first few of them wrong."""
+    generator = random.Random(seed)
+    codeword = rs.rs_encode([generator.randrange(256) for _ in range(40 - 2 * t)], t)
+    positions = sorted(generator.sample(range(40), weak))
+    received = bytearray(codeword)
+    reliabilities = [3] * 40
+    for index, position in enumerate(positions):
+        reliabilities[position] = generator.randrange(3)
+        if index < wrong:
+            received[position] ^= generator.randrange(1, 256)
+    return codeword, received, reliabilities, positions
+
+
+def test_double_weak_falls_back():
+    for t in (8, 4):
+        for seed in range(4):
+            codeword, received, reliabilities, weak = weak_codeword(t, seed, 2 * t, t - 1)
+            strong = random.Random(seed).choice([position for position in range(40) if position not in weak])
+            received[strong] ^= 0x35
+            assert rs.erasure_positions(reliabilities, t, 3) == ([], True)
+            ok, corrected, count, fallback = rs.rs_decode(received, reliabilities, t, 3)
+            assert ok and fallback and corrected == codeword and count == t, (t, seed)
+
+            # Erasing all 2t weak bytes leaves no check byte, so the strong error is miscorrected.
+            ok, corrected, _ = rs.decode_with_erasures(received, weak, t)
+            assert ok and corrected != codeword, (t, seed)
+
+
+def test_error_beside_erasures_fails():
+    for t in (8, 4):
+        codeword, received, reliabilities, weak = weak_codeword(t, 10 + t, 2 * t - 1, t)
+        assert rs.erasure_positions(reliabilities, t, 3) == (weak, False)
+        strong = [position for position in range(40) if position not in weak]
+        for position in (strong[0], strong[len(strong) // 2], strong[-1]):
+            for value in range(1, 256):
+                changed = bytearray(received)
+                changed[position] ^= value
+                ok, corrected, count, fallback = rs.rs_decode(changed, reliabilities, t, 3)
+                assert not ok and not fallback and corrected == changed and count == 0, (t, position, value)
+
+
+def test_weak_bytes_alone_decode():
+    for t in (8, 4):
+        for weak_count, wrong, expected_fallback in ((2 * t - 1, 2 * t - 1, False), (2 * t, t, True)):
+            codeword, received, reliabilities, _ = weak_codeword(t, 20 + weak_count, weak_count, wrong)
+            ok, corrected, count, fallback = rs.rs_decode(received, reliabilities, t, 3)
+            assert ok and corrected == codeword and count == wrong and fallback == expected_fallback, (t, weak_count)
+
+
+def test_threshold_zero_erases_nothing():
+    for t in (8, 4):
+        codeword, received, _, _ = weak_codeword(t, 30 + t, 2 * t, t)
+        reliabilities = [0] * 40
+        assert rs.erasure_positions(reliabilities, t, 0) == ([], False)
+        ok, corrected, count, fallback = rs.rs_decode(received, reliabilities, t, 0)
+        assert ok and not fallback and corrected == codeword and count == t, t
+
+
 # OUTPUT ORDER
 
 def test_failed_codeword_goes_out_as_received():

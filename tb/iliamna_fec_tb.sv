@@ -1068,8 +1068,8 @@ module iliamna_fec_tb;
       test = "workload";
     end
     $display("test %s", test);
-    if (!(test inside {"workload", "qpsk", "psk8", "estimator", "failing", "framing", "backpressure", "core_reset",
-                       "ring_reset", "registers"})) begin
+    if (!(test inside {"workload", "qpsk", "psk8", "estimator", "failing", "erasures", "framing", "backpressure",
+                       "core_reset", "ring_reset", "registers"})) begin
       fail($sformatf("unknown test %s", test));
       finish_run();
     end
@@ -1126,6 +1126,14 @@ module iliamna_fec_tb;
     #1;
     if (test == "failing") begin
       run_cases('{"failing", "weak_bytes"});
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "erasures") begin
+      run_cases('{"erasure_limit", "erasure_off"});
       finish_run();
     end
   end

@@ -22,7 +22,7 @@ We take errors-only decoding for exactly 2t weak bytes because, in a model study
 
 The rule has two costs, both seen in the study. A codeword whose 2t weak bytes hold more than t errors now fails, even when they all lie in the check bytes and the message is right. A codeword that fails gives the re-estimator no points, so a neighbouring codeword that release 1.0 corrected in a later pass with estimates from a miscorrected one can now fail too.
 
-Release 1.1 applies this rule through the patches in eco/, on a copy of the sources. The RTL and model under rtl/ and model/ stay those of release 1.0, which erased up to 2t weak bytes.
+Release 1.0 erased up to 2t weak bytes. Release 1.1 brought the rule in as an ECO on the release 1.0 layout, and from release 1.2 it is part of the RTL and model under rtl/ and model/.
 
 RSBUF layout
 ~~~~~~~~~~~~

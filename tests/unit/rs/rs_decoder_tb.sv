@@ -105,6 +105,25 @@ module rs_decoder_tb;
     end
   end
 
+  // ENGINE TIME
+  // Counted from the take to the result, with the cycles in which a correction write waited for an input write.
+  longint take_cycle = 0;
+  int     write_waits = 0;
+
+  always @(posedge clk) begin
+    if (dut.take) begin
+      take_cycle <= cycle;
+      write_waits <= 0;
+    end else if (dut.engine_write_want && !dut.engine_write_grant) begin
+      write_waits <= write_waits + 1;
+    end
+    if (dut.result_valid) begin
+      $display("ENGINE t %0d length %0d ok %0d fallback %0d count %0d cycles %0d waits %0d",
+               block_rs_code ? 4 : 8, dut.result_codeword ? block_length1 : block_length0, dut.result_ok,
+               dut.result_fallback, dut.result_count, cycle - take_cycle + 1, write_waits);
+    end
+  end
+
   // OUTPUT MONITOR
   // Bytes and status words are checked as one ordered stream, which also checks their order.
   always @(posedge clk) begin
