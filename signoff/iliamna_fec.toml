@@ -66,3 +66,10 @@ reason = "the status word and lost count are held in the core domain until the r
 # The block is delivered without metal fill, and the kit's density rules run on the GDS that is handed off.
 [decks]
 density = true
+
+# Power goal of release 1.2, set from the estimate in the specification's power section before the layout was judged.
+# Expected by group (mW): macro 46.5, sequential 14.4, clock 15.0, combinational 9.5, leakage 0.1; 85.5 in all.
+# The goal keeps 5% over that estimate for the new clock tree, which was not yet built.
+[[goal]]
+figure = "power_mw"
+max = 90.0
