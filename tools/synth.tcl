@@ -18,6 +18,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Register banks that share a load enable of at least this many bits get a clock gate of the kit.
+if {$::env(SYNTH_CLOCK_GATE) ne ""} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_BITS)
+}
+
 # DESIGN
 # The SRAM models are read only for their ports and parameters. The macros stay black boxes timed by their Liberty.
 read_rtl -top $top {*}[concat {*}[lmap path $::env(SYNTH_INCLUDES) { list -include $path }]] {*}$::env(SYNTH_FILES)
