@@ -18,12 +18,31 @@ module memory_256x32 (
   logic [31:0] p0_bit_mask;
   logic        p0_reading;
   logic        p1_reading;
+  logic        p0_clk;
+  logic        p1_clk;
 
   assign p0_bit_mask = {{8{p0_mask[3]}}, {8{p0_mask[2]}}, {8{p0_mask[1]}}, {8{p0_mask[0]}}};
 
+  // PORT CLOCK GATES
+  // Each port is clocked only in cycles where it is selected. The test enable is tied low, so in shift a port is clocked
+  // exactly when its scrambled select is high, as an ungated port would access the macro, and its contents are not kept.
+  clock_gate u_p0_gate (
+    .clk         (clk),
+    .enable      (p0_enable),
+    .test_enable (1'b0),
+    .gated_clk   (p0_clk)
+  );
+
+  clock_gate u_p1_gate (
+    .clk         (clk),
+    .enable      (p1_enable),
+    .test_enable (1'b0),
+    .gated_clk   (p1_clk)
+  );
+
   // Port A reads and writes, port B only reads. Both delay pins are tied high as the macro's datasheet asks.
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (p0_clk),
     .A_MEN       (p0_enable),
     .A_WEN       (p0_enable & p0_write),
     .A_REN       (p0_enable & ~p0_write),
@@ -40,7 +59,7 @@ module memory_256x32 (
     .A_BIST_ADDR ('0),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
-    .B_CLK       (clk),
+    .B_CLK       (p1_clk),
     .B_MEN       (p1_enable),
     .B_WEN       (1'b0),
     .B_REN       (p1_enable),

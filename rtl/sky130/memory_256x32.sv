@@ -17,18 +17,37 @@ module memory_256x32 (
   logic [31:0] p1_dout;
   logic        p0_reading;
   logic        p1_reading;
+  logic        p0_clk;
+  logic        p1_clk;
+
+  // PORT CLOCK GATES
+  // Each port is clocked only in cycles where it is selected. The test enable is tied low, so in shift a port is clocked
+  // exactly when its scrambled select is high, as an ungated port would access the macro, and its contents are not kept.
+  clock_gate u_p0_gate (
+    .clk         (clk),
+    .enable      (p0_enable),
+    .test_enable (1'b0),
+    .gated_clk   (p0_clk)
+  );
+
+  clock_gate u_p1_gate (
+    .clk         (clk),
+    .enable      (p1_enable),
+    .test_enable (1'b0),
+    .gated_clk   (p1_clk)
+  );
 
   sky130_sram_1kbyte_1rw1r_32x256_8 #(
     .VERBOSE(0)
   ) u_macro (
-    .clk0   (clk),
+    .clk0   (p0_clk),
     .csb0   (~p0_enable),
     .web0   (~p0_write),
     .wmask0 (p0_mask),
     .addr0  (p0_address),
     .din0   (p0_wdata),
     .dout0  (p0_dout),
-    .clk1   (clk),
+    .clk1   (p1_clk),
     .csb1   (~p1_enable),
     .addr1  (p1_address),
     .dout1  (p1_dout)
