@@ -21,6 +21,7 @@ SRAM_LEFS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
 SRAM_GDS := $(foreach sram,$(SRAMS),$(SKY130)/sky130_sram_macros/gds/$(sram).gds)
 SRAM_MODELS := $(foreach sram,$(SRAMS),$(SKY130)/sky130_sram_macros/verilog/$(sram).v)
 SDC := constraints/func.sdc
+SYNTH_SDC := constraints/synth.sdc
 FLOW_SDC := constraints/flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
@@ -47,13 +48,18 @@ $(VIEWS)/done: $(VIEWS)/inputs.sha
 	touch $@
 
 # SYNTHESIS
+# Register banks with a load enable of four bits or more get an integrated clock gate with a scan test enable. The gate's
+# own clock pin costs about as much as two flops' clock pins, so four bits pay even at half the cycles closed.
+CLOCK_GATE := sky130_fd_sc_hd__sdlclkp_4
+IHP_CLOCK_GATE := sg13g2_slgcp_1
+CLOCK_GATE_BITS := 4
 synth: $(BUILD)/synth/synth.v
 $(BUILD)/synth/inputs.sha: $(VIEWS)/done FORCE
-	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl $(SRAM_LIBS) $(SLOW_LIB),$(TOP) $(RTL) $(SYNTH_DONT_USE) $(call SYNTHESIZE,$(@D)))
+	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl $(SRAM_LIBS) $(SLOW_LIB),$(TOP) $(RTL) $(SYNTH_DONT_USE) $(CLOCK_GATE) $(CLOCK_GATE_BITS) $(call SYNTHESIZE,$(@D)))
 $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(RTL)" SYNTH_INCLUDES="" SYNTH_SDC="$(SDC)" \
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(RTL)" SYNTH_INCLUDES="" SYNTH_SDC="$(SYNTH_SDC)" \
 	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_MACRO_MODELS="$(SRAM_MODELS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_MACRO_MODELS="$(SRAM_MODELS)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_CLOCK_GATE_BITS=$(CLOCK_GATE_BITS) \
 	$(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(@D)/synth.log
 
@@ -181,12 +187,14 @@ IHP_LIBS := $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(forea
 IHP_LEFS := $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(IHP_SRAMS),$(IHP)/sg13g2_sram/lef/$(sram).lef)
 IHP_MODELS := $(foreach sram,$(IHP_SRAMS),$(IHP)/sg13g2_sram/verilog/$(sram).v)
 IHP_SDC := constraints/ihp.sdc
+IHP_SYNTH_SDC := constraints/ihp_synth.sdc
 ihp-synth: $(BUILD)/ihp/synth/synth.v
 $(BUILD)/ihp/synth/inputs.sha: FORCE
-	$(call stamp,$(IHP_DESIGN) $(IHP_RTL) $(IHP_SDC) tools/synth.tcl $(IHP_LIBS),$(IHP_RTL) $(IHP_DONT_USE) $(call SYNTHESIZE,$(@D)))
+	$(call stamp,$(IHP_DESIGN) $(IHP_RTL) $(IHP_SDC) $(IHP_SYNTH_SDC) tools/synth.tcl $(IHP_LIBS),$(IHP_RTL) $(IHP_DONT_USE) $(IHP_CLOCK_GATE) $(CLOCK_GATE_BITS) $(call SYNTHESIZE,$(@D)))
 $(BUILD)/ihp/synth/synth.v: $(BUILD)/ihp/synth/inputs.sha
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(IHP_RTL)" SYNTH_INCLUDES="" SYNTH_SDC="$(IHP_SDC)" \
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(IHP_RTL)" SYNTH_INCLUDES="" SYNTH_SDC="$(IHP_SYNTH_SDC)" \
 	SYNTH_LIBS="$(IHP_LIBS)" SYNTH_LEFS="$(IHP_LEFS)" SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_MACRO_MODELS="$(IHP_MODELS)" \
+	SYNTH_CLOCK_GATE=$(IHP_CLOCK_GATE) SYNTH_CLOCK_GATE_BITS=$(CLOCK_GATE_BITS) \
 	$(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(@D)/synth.log
 

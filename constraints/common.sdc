@@ -28,6 +28,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESETS
-# Both resets are asynchronous to every clock and enter through reset synchronizers, or straight to the flops in test mode. Their delay is bounded and hold does not apply.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+if {![info exists ::synthesis]} {
+  # Both resets are asynchronous to every clock and enter through reset synchronizers, or straight to the flops in test mode. Their delay is bounded and hold does not apply.
+  set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}

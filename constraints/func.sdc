@@ -5,9 +5,12 @@ create_clock -name clk -period 12.5 [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 
 # MODE
-# Functional mode holds scan shift and the reset synchronizer bypass off.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Synthesis reads these constraints through constraints/synth.sdc, which times the test pins and resets as inputs instead.
+if {![info exists ::synthesis]} {
+  # Functional mode holds scan shift and the reset synchronizer bypass off.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 source constraints/common.sdc
 
@@ -46,3 +49,14 @@ set_input_delay {*}$ring_clock -max 5.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_clock -max 5.6 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
+
+# TEST PINS AND RESETS IN SYNTHESIS
+# Synthesis keeps the load multiplexer of every register whose clear depends on an untimed input or on a path under an
+# exception, and the reset bypass puts test_mode and rst_n on every clear. So for synthesis alone they are timed as
+# ordinary inputs, and the register banks can get clock gates.
+if {[info exists ::synthesis]} {
+  set_input_delay {*}$core_clock -max 5.0 [get_ports {scan_en test_mode rst_n}]
+  set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode rst_n}]
+  set_input_delay {*}$ring_clock -max 5.0 [get_ports ring_rst_n]
+  set_input_delay {*}$ring_clock -min 0.0 [get_ports ring_rst_n]
+}

@@ -5,9 +5,12 @@ create_clock -name clk -period 8.695 [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 
 # MODE
-# The reference is timed in functional mode, with scan shift and the reset synchronizer bypass off.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Synthesis reads these constraints through constraints/ihp_synth.sdc, which times the test pins and resets as inputs instead.
+if {![info exists ::synthesis]} {
+  # The reference is timed in functional mode, with scan shift and the reset synchronizer bypass off.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # CLOCK MARGINS
 set_clock_uncertainty -setup 0.375 [all_clocks]
@@ -34,9 +37,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESETS
-# Both resets are asynchronous to every clock and enter through reset synchronizers. Their delay is bounded and hold does not apply.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+if {![info exists ::synthesis]} {
+  # Both resets are asynchronous to every clock and enter through reset synchronizers. Their delay is bounded and hold does not apply.
+  set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
 
 # DEMODULATOR INTERFACE
 # Port budgets keep the sky130 share of the period: 40% for the demodulator, 45% for the MAC.
@@ -74,3 +79,12 @@ set_input_delay {*}$ring_clock -max 5.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_clock -max 5.6 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
+
+# TEST PINS AND RESETS IN SYNTHESIS
+# As for sky130 (constraints/func.sdc): synthesis times them as ordinary inputs, so that register banks can get clock gates.
+if {[info exists ::synthesis]} {
+  set_input_delay {*}$core_clock -max 3.478 [get_ports {scan_en test_mode rst_n}]
+  set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode rst_n}]
+  set_input_delay {*}$ring_clock -max 3.478 [get_ports ring_rst_n]
+  set_input_delay {*}$ring_clock -min 0.0 [get_ports ring_rst_n]
+}
