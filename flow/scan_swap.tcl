@@ -28,6 +28,24 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SCE] connect $scan_enable
   incr swapped
 }
+
+# CLOCK GATES
+# Synthesis ties the test enable of the register banks' gates low. They take scan_en, as the unit gates do, so that shift
+# clocks every flop. The SRAM port gates keep theirs low, since an SRAM port is clocked only when selected in every mode.
+set retied 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4" || [string match {*u_p[01]_gate*} [$inst getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  if {[$test_enable getNet] eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr retied
+}
+puts "scan swap: $retied clock gates take scan_en as their test enable"
 global_connect
 
 set left [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^sky130_fd_sc_hd__df}]]
