@@ -151,8 +151,69 @@ foreach gate $unit_gates {
     place_centred $copy {*}[lindex $centres $k]
   }
 }
+
+# REGISTER GATE COPIES
+# A register gate whose flops lie more than 150 um apart, often on two sides of a macro, is copied once for each
+# compact group of them, so that no gate net has to reach around a macro.
+proc span_of {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($::dbu)}]
+}
+set gate_span 150
+set bank_copies 0
+foreach gate $other_gates {
+  if {[string match {*u_p[01]_gate*} [$gate getName]]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [load_pins $net] {
+    lappend points [list {*}[pin_centroid [list $iterm]] $iterm]
+  }
+  if {[llength $points] < 2 || [span_of $points] <= $gate_span} {
+    continue
+  }
+  set count 2
+  while 1 {
+    lassign [clusters $points $count] centres groups
+    set widest 0
+    foreach group $groups {
+      if {[llength $group] > 1} {
+        set widest [expr {max($widest, [span_of $group])}]
+      }
+    }
+    if {$widest <= $gate_span || $count >= [llength $points]} {
+      break
+    }
+    incr count
+  }
+  for {set k 0} {$k < $count} {incr k} {
+    set group [lindex $groups $k]
+    if {![llength $group]} {
+      continue
+    }
+    set copy $gate
+    if {$k > 0} {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$k"]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]_copy$k"]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr bank_copies
+    }
+    place_centred $copy {*}[lindex $centres $k]
+  }
+}
+
 global_connect
-puts "clock gates: [llength $other_gates] register and SRAM gates at their sinks, [llength $unit_gates] unit gates with $copies copies"
+puts "clock gates: [llength $other_gates] register and SRAM gates at their sinks with $bank_copies copies, [llength $unit_gates] unit gates with $copies copies"
 detailed_placement
 
 # CLOCK TREES
@@ -160,6 +221,32 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 0.1 -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set_propagated_clock [all_clocks]
+
+# The timing repairs that follow may not size or move the tree's buffers and gates, which would undo its balance. They
+# are found from the clk pin through buffers and gates, so that buffers on data paths stay free.
+set held 0
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [load_pins $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sky130_fd_sc_hd__sdlclkp_* $master]} {
+      set output [$inst findITerm GCLK]
+    } elseif {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
+      set output [$inst findITerm X]
+    } else {
+      continue
+    }
+    set_dont_touch [get_cells [$inst getName]]
+    incr held
+    if {[$output getNet] ne "NULL"} {
+      lappend nets [$output getNet]
+    }
+  }
+}
+puts "clock tree: $held cells held"
 
 # TRUNK RULE
 # Every clock net above the leaf level is routed at double width and spacing, on met3 and met4 (global routing).
@@ -195,7 +282,7 @@ report_macro_clocks cts_clocks
 # Both corners are loaded, so one repair covers setup at the slow corner and hold at the fast one.
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement -verbose
 

@@ -14,7 +14,12 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.1
-global_placement -timing_driven -routability_driven -density 0.5
+# PLACE_DENSITY gives a second placement for checking the clock tree; the release uses 0.5.
+set density 0.5
+if {[info exists ::env(PLACE_DENSITY)]} {
+  set density $::env(PLACE_DENSITY)
+}
+global_placement -timing_driven -routability_driven -density $density
 
 estimate_parasitics -placement
 report_stage global

@@ -33,7 +33,7 @@ estimate_parasitics -global_routing
 # Sign-off extracts with the kit's rules, which read long nets slower than these estimates, so slew and capacitance keep 40% in hand.
 repair_design -slew_margin 40 -cap_margin 40
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
