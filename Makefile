@@ -247,7 +247,7 @@ ci:
 CHECKS := $(BUILD)/checks
 SCAN_NETLIST ?= $(BUILD)/eco/eco.odb
 CLOCK_DEF ?= $(BUILD)/eco/eco.def
-.PHONY: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report checks tools-present signoff
+.PHONY: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture checks tools-present signoff
 scan-shift: $(SCAN_NETLIST)
 	$(SCAN_SHIFT) $(SCAN_NETLIST) $(BUILD)/place/chains.tsv $(CHECKS)/scan
 xcheck-rtl:
@@ -260,13 +260,24 @@ clock-report: $(CLOCK_DEF) $(BUILD)/eco/eco.max.spef $(BUILD)/eco/eco.min.spef
 	mkdir -p $(CHECKS)/clock
 	CORNER=slow SPEF=$(BUILD)/eco/eco.max.spef SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_slow.log 2>&1 || { tail -5 $(CHECKS)/clock_slow.log; exit 1; }
 	CORNER=fast SPEF=$(BUILD)/eco/eco.min.spef SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_fast.log 2>&1 || { tail -5 $(CHECKS)/clock_fast.log; exit 1; }
+	@grep -h '^clock target' $(CHECKS)/clock_slow.log $(CHECKS)/clock_fast.log
+# The trunk drawn in the picture ends at the buffers of level TRUNK_LEVEL (4 unless given).
+clock-picture: $(CLOCK_DEF)
+	mkdir -p $(CHECKS)/clock
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLOCK_DEF) PICTURE_PNG=$(CHECKS)/clock/clock_tree.png openroad -no_splash -exit flow/clock_picture.tcl > $(CHECKS)/clock_picture.log 2>&1 || { tail -5 $(CHECKS)/clock_picture.log; exit 1; }
+# Closed fractions of every clock gate and SRAM port in the workload run, on the synthesized netlist (the power plan's
+# figures) or on any other netlist given as ACTIVITY_NETLIST.
+ACTIVITY_NETLIST ?= $(BUILD)/synth/synth.v
+.PHONY: activity
+activity: $(ACTIVITY_NETLIST)
+	$(ACTIVITY) $(ACTIVITY_NETLIST) $(CHECKS)/activity
 # The model's own tests, which also hold the committed cases to the generator, and the RS unit bench.
 .PHONY: model-test unit-rs
 model-test:
 	python3 -m model.test_model
 unit-rs:
 	python3 tests/unit/rs/run.py
-checks: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report model-test unit-rs
+checks: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture activity model-test unit-rs
 
 # SIGN-OFF
 # The block is built from a clean build to GDS and judged in one whole sign-off run, with its log in the build folder.
