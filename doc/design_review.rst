@@ -168,3 +168,104 @@ Before the release 1.1 patch was final, the erasure rule and its ECO plan went t
      - A stage's input stamp took its status from the last command of a pipe, so a missing input file went unnoticed.
      - The digests are written to a file first, and a missing input stops the stage.
      - Stamp of the ECO source with a patch removed, which stops with an error (tried once).
+
+Review of the release 1.2 power and clock plans
+-----------------------------------------------
+
+The power plan and the clock tree plan of release 1.2 (specification, sections "Power" and "Clock tree") went to a reviewer who had no part in them, with the RTL, the constraints, the layout scripts and the first gated layout (the layout of run 14's first trial, called g2 below). The reviewer hunted faults at mode changes, at reset with a gate closed, in the ring domain, in hold across gates at ff, in the setup of gate enables, in the SRAM model with its clock stopped, in the sign-off workload's count of gated clock nets, and in the estimate behind the power goal. G1 to G17 are the findings. Checked without a fault: an asynchronously reset flop behind a closed gate still resets, and an access sampled at the edge that asserts reset completes as with an ungated port; the ring domain has no gate, and its crossings pass; no SRAM select is stuck while its unit sleeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix or answer
+     - Test or run
+   * - G1
+     - fault
+     - The power estimate took the sequential group down by the full closed fraction of 65.7%, which counts the four unit gates that release 1.1 already had. Derived from release 1.1's own closures the flops come to about 16 mW, not 14.4.
+     - The estimate stands in the specification as it was when the goal was set, with this correction beside it. The goal keeps its 90 mW.
+     - Sign-off power of the release layout: sequential group measured (runs 14 and 15).
+   * - G2
+     - risk
+     - Sign-off books the clock gates (1.93 mW on g2) in the clock group, not in sequential, so the estimate's agreement with the total (85.5 against 85.72 mW on g2) comes from errors that cancel.
+     - The measured table gives each group as sign-off books it, and the headroom to the goal is stated from the measurement.
+     - Sign-off power by group, runs 14 and 15.
+   * - G3
+     - note
+     - The SRAM saving rests on the typical-only SRAM Liberty, which charges one energy per clock edge in every state of the select. How much of it silicon would show is not known.
+     - Stated in the specification's power section as a property of the views.
+     - None possible with the kit's views.
+   * - G4
+     - note
+     - The specification said every gated register resets asynchronously. Inferred gates also stand in front of port registers that reset synchronously from the port reset, whose reset is folded into the gate's enable.
+     - The specification now says so. The folded reset is proved with the rest of the enable (sign-off equiv and rtl), and the reset X check covers the start.
+     - Reset X check on the routed netlist (make checks); sign-off equiv and rtl.
+   * - G5
+     - fault
+     - On g2 the tree missed every target, and sign-off's clocks check failed on a clock slew of 586 ps at typical on 30 equalizer pins: five gated clock nets with spans near 0.3 mm were routed about 2 mm around the EQ macro.
+     - Register gates whose flops lie more than 150 um apart are copied once for each compact group, and the tree's cells are held against later resizing. The routed slew fell to 0.21 ns at ss and sign-off's clocks check passes; the targets that are still missed are listed in signoff/pending.
+     - make clock-report and sign-off clocks on the release layout (run 15).
+   * - G6
+     - risk
+     - The plan's slew target (0.25 ns at ss) is looser than sign-off's bar (150 ps at typical), so a layout could meet the one and fail the other.
+     - Both are judged: sign-off's bar by the sign-off command, the plan's by the clock report.
+     - Sign-off clocks; make clock-report.
+   * - G7
+     - risk
+     - The layout's timing repairs resized most gates below sdlclkp_4 after the tree was balanced, and a first fix held every clkbuf cell, data-path buffers included.
+     - The cells held are found by a walk from the clk pin through buffers and gates, so only the tree is held, and the tree keeps the sizes it was balanced with.
+     - Count of held cells in the clock tree stage log; sign-off slack.
+   * - G8
+     - note
+     - The longest gate enables are the block's inputs (descriptor_valid, sample_valid, status_ready), which now reach gate latches whose clock runs ahead of the mean arrival that the port budgets count from.
+     - Met with 1.77 ns or more on g2. The hand-off timing views carry these as setup arcs of the inputs, and the view check compares them with flat timing.
+     - make handoff on the release layout (view check).
+   * - G9
+     - risk
+     - Hold at ff was 0.008 ns on g2, on paths between branches behind different gates and into RSBUF's mask pins.
+     - The hold repair margin was raised from 0.10 to 0.15 ns in the tree and global route stages.
+     - Sign-off hold at ff in both modes, run 15.
+   * - G10
+     - note
+     - make equiv compares the placed netlist, before the gate copies exist, and every equivalence check holds scan_en at 0, so no proof covers the test enables of the 700 and more gates.
+     - Sign-off's equiv and rtl checks compare the final netlist, copies included. The test enables are covered by the scan shift check, which shifts through all eight chains on the routed netlist.
+     - Sign-off equiv and rtl; make scan-shift.
+   * - G11
+     - note
+     - A copy step that leaves a cluster empty could leave a gate with no load.
+     - Empty clusters get no copy, and the original always keeps the first non-empty one; sign-off's structure check fails on a cell output that drives nothing.
+     - Sign-off structure.
+   * - G12
+     - note
+     - In capture (scan_en 0, test_mode 1) every gate follows its functional enable from the scanned state, so a scanned SRAM select and write can write the SRAM at the capture edge, as in release 1.1, and no constraint file times capture.
+     - Stated in the specification's power section and in the integration notes for test. Capture timing is left to the chip's test constraints.
+     - None at block level.
+   * - G13
+     - note
+     - Behind the register gates, the equalizer, SOVA and RS unit gates now save only the edges of the flops they drive directly, about 0.4 mW, against the cost of their copies.
+     - The unit gates stay, as the plan asks. Recorded for a later release.
+     - Activity check (make activity): every register gate behind a unit gate is closed whenever the unit gate is.
+   * - G14
+     - note
+     - The SRAM model holds its read data while its clock is stopped, and reads, writes and the wrapper's collision assertion behave. A bench that drives requests from a non-blocking assignment in an initial process after a clock edge sees the gated edge after the update in Verilator.
+     - No bench of the repository drives requests that way (registers and always blocks only).
+     - The testbench's twelve runs on the RTL (sign-off bench) and on the netlists (sign-off gatesim), run 15.
+   * - G15
+     - note
+     - Confirmation: sign-off's power run annotates every pin from the final netlist's workload run, the gated clock nets included.
+     - None needed.
+     - Sign-off power (100% of pins annotated).
+   * - G16
+     - note
+     - Smaller errors in the power section: the unit table left out the top's and the reset synchronizers' 10 bits, "every bank" overstated what synthesis gates (516 bits in small sets and 11 with a late enable keep their multiplexers), and the source of the 100 mW ceiling was not given.
+     - Corrected in the specification.
+     - None.
+   * - G17
+     - note
+     - The rule that SRAM clock pins are never gated was dropped without an entry here, and the 200 ps bound it served was missed by 8 of 18 pins on g2.
+     - This entry. The bound is a target of the clock report and is listed in signoff/pending where missed.
+     - make clock-report.
+
