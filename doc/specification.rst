@@ -87,7 +87,7 @@ Both wrappers have the same ports. Port 0 reads or writes, port 1 reads.
 ================ ==== =================================================
 Port             Dir  Function
 ================ ==== =================================================
-clk              in   core clock (never gated)
+clk              in   core clock; each port's clock is gated with its select
 rst_n            in   core logic reset
 p0_enable        in   port 0 access this cycle
 p0_write         in   port 0 access is a write
@@ -188,7 +188,7 @@ The equalizer, the SOVA, the RS decoder and the re-estimator each have one ``clo
 - the RS decoder from ``pass_start`` to its ``pass_done``, and also while the SOVA is busy, so that it never misses a bit,
 - the re-estimator while ``estimate_select`` is high.
 
-The busy flags are registers on the free clock in the top, and ``pass_start`` opens the gates for the edge that takes it. Like the other CONTROL fields, gate_enable is copied only while no block decodes. The equalizer, the SOVA and the RS decoder have two clock inputs: ``clk`` for their memory wrappers, so SRAM clock pins and capture registers are never gated, and ``gated_clk`` for their other registers. Every gated register resets asynchronously from ``logic_rst_n``, so a closed gate never holds off a reset. EQ's port 0 request registers also stay on ``clk``, because descriptor and re-estimator writes arrive while the equalizer is idle. The frame store has no gate, because it takes samples and descriptors whenever they are offered.
+The busy flags are registers on the free clock in the top, and ``pass_start`` opens the gates for the edge that takes it. Like the other CONTROL fields, gate_enable is copied only while no block decodes. The equalizer, the SOVA and the RS decoder have two clock inputs: ``clk`` for their memory wrappers, so SRAM clock pins and capture registers are never behind a unit gate, and ``gated_clk`` for their other registers. From release 1.2 each SRAM port's clock is gated by its own select inside the wrapper, and register banks get gates of their own at synthesis (section "Power"). Release 1.1's sign-off power run showed the SRAMs' Liberty charging every clock edge while the ports were idle in 65% of the cycles, which is why the rule that SRAM clock pins are never gated was dropped. Every register behind a unit gate resets asynchronously from ``logic_rst_n``, so a closed gate never holds off its reset. Port registers that reset synchronously from ``port_rst_n`` may stand behind a register gate, whose enable then includes the reset. EQ's port 0 request registers also stay on ``clk``, because descriptor and re-estimator writes arrive while the equalizer is idle. The frame store has no gate, because it takes samples and descriptors whenever they are offered.
 
 ====== ============================== ========= ==========
 Mode   Case analysis                  clk       ring_clk
@@ -252,9 +252,112 @@ planned utilization            44.94%
 
 Rows are whole, so the planned utilization lands just under 45%. The floorplan script keeps these 732 rows from now on and reports the utilization that later netlists give.
 
-Power grid and clock tree
--------------------------
+Power
+-----
+
+Release 1.1 drew 124.9 mW in the sign-off power run of its layout (run 13, typical corner, the workload at 80 MHz):
+
+============== ======== ===================================================================
+Group          mW       Content
+============== ======== ===================================================================
+macro          69.3     33.3 from the SRAM Liberty, which charges every clk0 and clk1 edge
+                        whether the port is selected or not, and 36.0 at 4 mW each
+sequential     28.5     8,986 flops, 3.2 uW each on average
+clock          15.7     the tree of ``clk`` (672 buffers), its four unit gates and ``ring_clk``
+combinational  11.4
+leakage        0.1
+============== ======== ===================================================================
+
+Most of this goes on clock edges that change nothing. We measured the gateable part on the testbench's workload run with ``make activity``, which counts, at every edge of ``clk``, whether each clock gate's enable and each SRAM port's select is low (``tools/activity.sh``, ``scripts/activity.py``; figures from the first gated synthesis of release 1.2, whose RTL equals release 1.1's apart from the port gates). Of the 8,986 register bits, 8,489 stand behind a gate, and their clock edges are closed in 69.6% of the cycles, 65.7% over all bits. These fractions include the closures of the four unit gates that release 1.1 already had:
+
+==================== ====== ====== ===================
+Unit                 Bits   Gated  Closed (gated bits)
+==================== ====== ====== ===================
+u_sova_decoder       3,184  3,178  35.3%
+u_reestimator        1,992  1,992  96.7%
+u_rs_decoder         1,918  1,917  90.0%
+u_frame_store        702    507    89.6%
+u_equalizer          696    649    66.6%
+u_register_ring      165    0      no gate: ``ring_clk``
+u_output_stage       122    102    99.9%
+u_block_control      117    95     99.9%
+u_ring_core_bridge   80     48     100.0%
+top and resets       10     1      98.1%
+all                  8,986  8,489  69.6%
+==================== ====== ====== ===================
+
+The SRAM ports are not selected in the following share of the workload's cycles:
+
+========= ====== ======
+Macro     Port 0 Port 1
+========= ====== ======
+EQ        99.7%  56.0%
+FS0, FS1  95.6%  70.6%
+FS2, FS3  97.1%  80.9%
+RSBUF     98.1%  98.0%
+DIFF0/1   6.5%   29.9%
+SURV      50.6%  8.2%
+========= ====== ======
+
+Three measures take these edges away:
+
+- Register banks. Synthesis turns the load enable of a bank of at least four bits into a clock gate (sky130_fd_sc_hd__sdlclkp_4, sg13g2_slgcp_1 on IHP) and drops the bank's enable multiplexers. The smallest bank is four bits because a gate's own clock pin and latch cost about as much as two flops' clock pins, so four bits pay even when the enable is low in only half the cycles, and the removed multiplexers pay for the gate's area from two bits on. The first synthesis gave 511 gates for 6,939 bits; 516 bits in smaller sets and 11 with a late enable keep their multiplexers, and the cells fell from 50,069 to 42,497. Synthesis ties the gates' test enable low, and the layout connects it to ``scan_en``, so shift clocks every flop. Some gates stand in front of port registers that reset synchronously from the port reset, which synthesis folds into the gate's enable. The ring domain has no gate.
+- SRAM ports. Each memory wrapper gates each port's clock with that port's select, through ``clock_gate``. The select of a cycle is the same signal that the macro samples at the edge, and it must reach the gate's latch before that edge, so its path is timed as a clock gating check. The test enable of these gates is tied low. In shift a port is then clocked exactly when its scrambled select is high, which is what an ungated port did, so the SRAM contents are not kept over shift in either case. In capture a scanned select and write can write the SRAM at the capture edge, as before.
+- Unit gates. The four idle gates of the equalizer, the SOVA, the RS decoder and the re-estimator stay as they are. The register gates of these units stand behind them.
+
+The SRAM saving rests on the typical-only SRAM views, which charge one energy per clock edge in every state of the select. Release 1.2's power ceiling is 100 mW, 20% under release 1.1. Before the first layout was judged, we estimated release 1.2 by group from release 1.1's instance powers and the fractions above. The SRAM Liberty part falls to 10.5 mW with each port's share scaled by its open fraction. We let the flops keep their data power and lose their clock-pin power in the closed cycles, which we took as 85% of a flop's power, and booked about 600 gates at 1.8 mW with them. The clock tree has more buffers behind the gates but fewer edges on them. The combinational logic loses the enable multiplexers. The review of this plan found that the sequential line counts the closures of the unit gates that release 1.1 already had, and that sign-off books the gates under clock (findings G1 and G2 in the design review), so the estimate's lines are rough although its total proved close:
+
+============== ======== ========== ===========
+Group          1.1 mW   estimate   1.2 (run 15)
+============== ======== ========== ===========
+macro          69.3     46.5       46.6
+sequential     28.5     14.4       15.7
+clock          15.7     15.0       14.4
+combinational  11.4     9.5        9.2
+leakage        0.1      0.1        0.1
+all            124.9    85.5       86.0
+============== ======== ========== ===========
+
+The power goal in the sign-off configuration is 90 mW, the estimate with 5% kept for the clock tree, which was not built when the goal was set.
+
+Power grid
+----------
 
 Signals route on met1 to met4. The grid is met1 rails, met4 vertical straps and met5 horizontal straps, with met5 straps crossing every macro to join its met4 supply pins. The grid stops at the keep-out, with a strap along each of its two inner edges. Supplies enter at the block's met5 pins. The static drop limit is 3% on each rail, with 4 mW for each SRAM.
 
-The clock tree of ``clk`` balances the SRAM clock pins to the register sinks within 200 ps. ``ring_clk`` has its own small tree, and ``scan_en`` a buffer tree.
+Clock tree
+----------
+
+The ``clk`` pin is on the north edge near the middle of the die. Its network has three kinds of gates, all sky130_fd_sc_hd__sdlclkp_4 as synthesized:
+
+============== ===== ================================================ ===============
+Gate           Count Drives                                           Test enable
+============== ===== ================================================ ===============
+unit           4     the registers and register gates of one unit     ``scan_en``
+register bank  511   4 to 16 flops of one bank                        ``scan_en``
+SRAM port      18    one macro clock pin                              low
+============== ===== ================================================ ===============
+
+The tree is built in the clock tree stage, after detailed placement, in this order:
+
+1. Every register and SRAM port gate moves to the centroid of the clock pins it drives, clear of the macros. A register gate whose flops lie more than 150 um apart, often on two sides of a macro, is copied once for each compact group of them, with the same enable and test enable, and each copy goes to its group's centroid.
+2. A unit gate drives up to 900 loads spread over its unit, so it is copied once for every cluster of about 30 of its loads, each copy at its cluster's centroid.
+3. The tree builder builds the whole network from the pin in one run, with clkbuf_4, clkbuf_8 and clkbuf_16 and a clkbuf_16 at the root, and a skew bound of 100 ps. It takes the delay behind each gate into account, so branches behind gates and free branches are balanced against each other.
+4. Every buffer and gate of the tree, found from the pin, is held against the timing repairs that follow, so the tree keeps the sizes it was balanced with.
+5. Every clock net above the leaf level gets a non-default rule of double width and spacing on met3 and met4.
+
+The equivalence checks prove gates and their copies as enables. The clock cells are clkbuf_4, clkbuf_8, clkbuf_16 and sdlclkp_4 (the timing repairs may size the gates of other nets). The transition limit at a clock sink is sign-off's 150 ps at the typical corner, and the tree aims at 0.25 ns at ss. ``ring_clk`` has its own small tree, and ``scan_en`` a buffer tree.
+
+The targets are measured by ``make clock-report`` on sign-off's extraction, over every ``clk`` register clock pin and every SRAM clock pin, gated or not. We expected the insertion near 4 ns from the tree builder's own estimate, above the target, and the skew within the targets once the gated nets no longer reach around macros:
+
+====================================================== =========== ===========
+Figure                                                 Target      Release 1.1
+====================================================== =========== ===========
+insertion, latest arrival at ss                        3.5 ns      5.82 ns
+skew, latest less earliest arrival, at ss              0.20 ns     0.87 ns
+skew at ff                                             0.10 ns     0.32 ns
+SRAM clock pin against the registers' mean arrival     0.2 ns      0.16 ns
+largest clock transition at a sink, at ss              0.25 ns     0.24 ns
+====================================================== =========== ===========
+
+The plan's first form had a trunk of planned buffers: a clkbuf_16 at the pin, then a hub and four to eight taps at the centroids of the pin's loads, placed clear of the macros, with the tree builder working below the taps. The tree builder balances only within the nets it is given, so branches below different taps and behind gates were not balanced against each other (1.9 to 4.9 ns of skew on placement estimates). A trunk of our own down to the gates, with delay cells in front of each leaf driver to balance it, reached 0.25 ns of skew on placement estimates but put the latest arrival near 5 ns, because every level of our clustering added a stage, and a clkbuf_16 stage takes 0.3 to 0.45 ns at ss with the wire it drives on a die of this size. The figures of every attempt are in run record 14, and the targets that the release misses are listed in signoff/pending and the README.
