@@ -19,6 +19,8 @@ SOURCES = [
     ROOT / "rtl/equalizer.sv",
     ROOT / "rtl/interleaver_walk.sv",
     ROOT / "rtl/soft_demapper.sv",
+    ROOT / "rtl/sky130/clock_gate.sv",
+    ROOT / "tests/unit/clock_gate_cell.sv",
     ROOT / "rtl/sky130/memory_256x32.sv",
     ROOT / "rtl/sky130/memory_512x32.sv",
     MACROS / "sky130_sram_1kbyte_1rw1r_32x256_8.v",

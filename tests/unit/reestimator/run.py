@@ -28,6 +28,8 @@ SOURCES = [
     ROOT / "rtl/channel_estimator.sv",
     ROOT / "rtl/estimate_solver.sv",
     ROOT / "rtl/estimate_divider.sv",
+    ROOT / "rtl/sky130/clock_gate.sv",
+    ROOT / "tests/unit/clock_gate_cell.sv",
     ROOT / "rtl/sky130/memory_256x32.sv",
     ROOT / "rtl/sky130/memory_512x32.sv",
     MACROS / "sky130_sram_1kbyte_1rw1r_32x256_8.v",

@@ -26,6 +26,8 @@ SOURCES = [
     ROOT / "rtl/gf_multiply.sv",
     ROOT / "rtl/gf_square.sv",
     ROOT / "rtl/gf_scale.sv",
+    ROOT / "rtl/sky130/clock_gate.sv",
+    ROOT / "tests/unit/clock_gate_cell.sv",
     ROOT / "rtl/sky130/memory_256x32.sv",
     MACROS / "sky130_sram_1kbyte_1rw1r_32x256_8.v",
 ]
