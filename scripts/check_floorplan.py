@@ -6,8 +6,9 @@ import re
 import sys
 
 # TARGETS
-# The die is sized for 45% of the core less the keep-out; taps, buffers and the tree may add a few points once placed.
-PLANNED_UTILIZATION = (0.445, 0.455)
+# The outline was fixed at RTL freeze for 45% of the core less the keep-out. Later netlists keep it, so their utilization
+# is only reported; taps, buffers and the tree add a few points once placed.
+FROZEN_DIE = (3019.2, 2012.8)
 UTILIZATION = (0.44, 0.55)
 KEEPOUT = 300.0
 TOP_LAYER = 4
@@ -131,9 +132,11 @@ def main():
     utilization = area / usable
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         fail(f"utilization {utilization:.3f} outside {UTILIZATION[0]} to {UTILIZATION[1]}")
+    if abs(width - FROZEN_DIE[0]) > GRID or abs(height - FROZEN_DIE[1]) > GRID:
+        fail(f"die {width:.2f} x {height:.2f} um is not the frozen outline {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
     planned = plan.get("planned_utilization")
-    if planned is None or not PLANNED_UTILIZATION[0] <= planned <= PLANNED_UTILIZATION[1]:
-        fail(f"planned utilization {planned} outside {PLANNED_UTILIZATION[0]} to {PLANNED_UTILIZATION[1]}")
+    if planned is None:
+        fail("the floorplan gives no planned utilization")
 
     # KEEP-OUT
     if abs((keepout[2] - keepout[0]) - KEEPOUT) > GRID or abs((keepout[3] - keepout[1]) - KEEPOUT) > GRID:
@@ -226,7 +229,7 @@ def main():
                     fail(f"chain {chain} names {row['instance']}, which the DEF lacks")
                     break
 
-    print(f"check_floorplan: die {width:.2f} x {height:.2f} um, utilization {utilization:.3f}, "
+    print(f"check_floorplan: die {width:.2f} x {height:.2f} um, planned utilization {planned}, utilization {utilization:.3f}, "
           f"{len(design['components'])} instances, {len(design['pins'])} pins")
     for message in failures:
         print(f"check_floorplan: FAIL {message}")
