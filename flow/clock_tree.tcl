@@ -119,37 +119,52 @@ proc clusters {points count} {
   return [list $centres $groups]
 }
 
-set copies 0
-foreach gate $unit_gates {
+# The gate keeps the first group that has loads, and a copy named after its group's index takes each other one. Every
+# copy has the gate's enable and test enable, and sits at its group's centre.
+proc copy_gate {gate centres groups} {
   set net [[$gate findITerm GCLK] getNet]
+  set made 0
+  set kept 0
+  set k 0
+  foreach centre $centres group $groups {
+    if {[llength $group]} {
+      set copy $gate
+      if {$kept} {
+        set copy [odb::dbInst_create $::block [$gate getMaster] "[$gate getName]_copy$k"]
+        foreach pin {CLK GATE SCE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $::block "[$net getName]_copy$k"]
+        [$copy findITerm GCLK] connect $copy_net
+        foreach point $group {
+          set iterm [lindex $point 2]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        incr made
+      }
+      set kept 1
+      place_centred $copy {*}$centre
+    }
+    incr k
+  }
+  return $made
+}
+
+proc load_points {gate} {
   set points {}
-  foreach iterm [load_pins $net] {
+  foreach iterm [load_pins [[$gate findITerm GCLK] getNet]] {
     lappend points [list {*}[pin_centroid [list $iterm]] $iterm]
   }
+  return $points
+}
+
+set copies 0
+foreach gate $unit_gates {
+  set points [load_points $gate]
   set count [expr {max(1, round([llength $points] / double($cluster_loads)))}]
   lassign [clusters $points $count] centres groups
-  for {set k 0} {$k < $count} {incr k} {
-    set group [lindex $groups $k]
-    if {![llength $group]} {
-      continue
-    }
-    set copy $gate
-    if {$k > 0} {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$k"]
-      foreach pin {CLK GATE SCE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set copy_net [odb::dbNet_create $block "[$net getName]_copy$k"]
-      [$copy findITerm GCLK] connect $copy_net
-      foreach point $group {
-        set iterm [lindex $point 2]
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
-      incr copies
-    }
-    place_centred $copy {*}[lindex $centres $k]
-  }
+  incr copies [copy_gate $gate $centres $groups]
 }
 
 # REGISTER GATE COPIES
@@ -166,11 +181,7 @@ foreach gate $other_gates {
   if {[string match {*u_p[01]_gate*} [$gate getName]]} {
     continue
   }
-  set net [[$gate findITerm GCLK] getNet]
-  set points {}
-  foreach iterm [load_pins $net] {
-    lappend points [list {*}[pin_centroid [list $iterm]] $iterm]
-  }
+  set points [load_points $gate]
   if {[llength $points] < 2 || [span_of $points] <= $gate_span} {
     continue
   }
@@ -188,28 +199,7 @@ foreach gate $other_gates {
     }
     incr count
   }
-  for {set k 0} {$k < $count} {incr k} {
-    set group [lindex $groups $k]
-    if {![llength $group]} {
-      continue
-    }
-    set copy $gate
-    if {$k > 0} {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$k"]
-      foreach pin {CLK GATE SCE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set copy_net [odb::dbNet_create $block "[$net getName]_copy$k"]
-      [$copy findITerm GCLK] connect $copy_net
-      foreach point $group {
-        set iterm [lindex $point 2]
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
-      incr bank_copies
-    }
-    place_centred $copy {*}[lindex $centres $k]
-  }
+  incr bank_copies [copy_gate $gate $centres $groups]
 }
 
 global_connect
