@@ -34,7 +34,7 @@ Port                   Dir   Width  Clock       Edge   Function
 ``scan_out``           out   8      see below   north  scan chain outputs
 =====================  ====  =====  ==========  =====  ==========================================
 
-Every transfer is a valid/ready handshake on the rising edge of its clock: a word moves at an edge where both are high. A valid, once raised, stays high with its data unchanged until the transfer. The block's ready outputs and valid outputs leave registers. ``byte_ready`` and ``status_ready`` reach the load enables of the output registers directly. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``ring_clk``. Scan ports are tied off in the RTL and stitched after placement.
+Every transfer is a valid/ready handshake on the rising edge of its clock: a word moves at an edge where both are high. A valid, once raised, stays high with its data unchanged until the transfer. The block's ready outputs and valid outputs leave registers. ``byte_ready`` and ``status_ready`` reach the load enables of the output registers directly, and from release 1.2 also the enables of their clock gates, whose clock arrives ahead of the registers' mean. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``ring_clk``. Scan ports are tied off in the RTL and stitched after placement.
 
 Sample word
 -----------

@@ -78,7 +78,7 @@ Both wrappers assert in simulation that port 0 never writes the address that por
 Clock gate
 ----------
 
-The equalizer, the SOVA, the RS decoder and the re-estimator each have one ``clock_gate``. On both kits it is a latch-based integrated clock gate with a scan enable, and the pins map one to one.
+The equalizer, the SOVA, the RS decoder and the re-estimator each have one ``clock_gate``, and each memory wrapper has one for each SRAM port, with its test enable tied low (18 in all). On both kits it is a latch-based integrated clock gate with a scan enable, and the pins map one to one. Synthesis adds the same cell in front of every register bank of four bits or more (511 on sky130 and 1,242 on IHP in release 1.2, whose IHP cell is weaker, so its banks are smaller), with the test enable tied low in the netlist and joined to ``scan_en`` by the layout on sky130.
 
 ==================  ==============================  ==============================
 Wrapper port        sky130_fd_sc_hd__sdlclkp_4      sg13g2_slgcp_1
@@ -89,7 +89,7 @@ Wrapper port        sky130_fd_sc_hd__sdlclkp_4      sg13g2_slgcp_1
 ``gated_clk``       ``GCLK``                        ``GCLK``
 ==================  ==============================  ==============================
 
-The sky130 wrapper takes drive strength 4, and the layout's timing repair may resize the cell. In the layout of run 11 the gates of the RS decoder and the re-estimator are ``sky130_fd_sc_hd__sdlclkp_4``, the equalizer's is ``sdlclkp_2`` and the SOVA's is ``sdlclkp_1``. The IHP library has the scan-enabled gate in strength 1 only.
+The sky130 wrapper and synthesis take drive strength 4. The layout's repairs before the clock tree may resize a gate, and the tree stage copies unit gates and widely spread register gates under names ending in ``_copyN`` and then holds every gate at its size. The IHP library has the scan-enabled gate in strength 1 only.
 
 Synchronizers
 -------------

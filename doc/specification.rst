@@ -286,7 +286,7 @@ top and resets       10     1      98.1%
 all                  8,986  8,489  69.6%
 ==================== ====== ====== ===================
 
-The SRAM ports are not selected in the following share of the workload's cycles:
+The four unit gates are closed in 11.7% (equalizer), 9.6% (SOVA), 7.4% (RS decoder) and 94.4% (re-estimator) of the workload's cycles, as in release 1.1. A port gate is closed exactly when its port is not selected, and the SRAM ports are not selected in the following share of the cycles:
 
 ========= ====== ======
 Macro     Port 0 Port 1
