@@ -191,7 +191,7 @@ The power plan and the clock tree plan of release 1.2 (specification, sections "
    * - G2
      - risk
      - Sign-off books the clock gates (1.93 mW on g2) in the clock group, not in sequential, so the estimate's agreement with the total (85.5 against 85.72 mW on g2) comes from errors that cancel.
-     - The measured table gives each group as sign-off books it, and the headroom to the goal is stated from the measurement.
+     - The measured table gives each group as sign-off books it, and the headroom to the goal is stated from the measurement: the release layout draws 89.65 mW, 0.35 mW under the goal, with the clock group at 17.9 mW after the fix of G5 added gate copies and buffers.
      - Sign-off power by group, runs 14 and 15.
    * - G3
      - note

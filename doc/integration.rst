@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. The release for the chip is 1.1, which is release 1.0 with the erasure rule of the RS decoder changed by an ECO on the released layout. Its routed netlist holds 56,323 placed standard cells (fill, decap and taps aside) and nine SRAM macros. It runs its core at 80 MHz and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
+iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. The release for the chip is 1.2, which keeps the outline, pins and keep-out of releases 1.0 and 1.1 and gates the clock at the register banks and the SRAM ports. Its routed netlist holds 49,530 placed standard cells (fill, decap and taps aside) and nine SRAM macros. It runs its core at 80 MHz and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
 
-Unless a figure names another source, it comes from release 1.1: ``make handoff`` on the build of run 13 (commit 1ebdc3a, a clean checkout), whose whole sign-off runs gave SIGNOFF PASS for both releases. The ECO added 26 cells beside the RS engine and removed 10, and moved no other cell and no clock tree cell, so the outline, pins, grid, clock trees and port timing are those of release 1.0, and the abstract is release 1.0's to the byte. The hand-off SPEF is sign-off's extraction of the same layout (the kit's calibre rules, maximum at ss_100C_1v60 and minimum at ff_n40C_1v95, with the kit's via resistances), and the hand-off sessions time each corner with the block's own constraints. Their worst setup slack at ss_100C_1v60 equals sign-off's (+0.422 against +0.423 ns). Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
+Unless a figure names another source, it comes from release 1.2: ``make handoff`` on the working build whose whole sign-off run recorded the release figures (SIGNOFF PASS), whose layout the clean checkout of run 15 rebuilt byte for byte. The hand-off SPEF is sign-off's extraction of the same layout (the kit's calibre rules, maximum at ss_100C_1v60 and minimum at ff_n40C_1v95, with the kit's via resistances), and the hand-off sessions time each corner with the block's own constraints. Their worst setup slack at ss_100C_1v60 equals sign-off's (+0.854 against +0.855 ns). Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
 
 Outline and pins
 ----------------
@@ -50,34 +50,34 @@ The block routes its signals on met1 to met4 and its grid on met1, met4 and met5
 Clocks
 ------
 
-``clk`` and ``ring_clk`` each have their own tree, and they are asynchronous to each other. The tree of ``clk`` also reaches all 18 SRAM clock pins, which the flow keeps within 200 ps of the registers' mean arrival. Insertion delays are late arrivals at the register clock pins, without the derates:
+``clk`` and ``ring_clk`` each have their own tree, and they are asynchronous to each other. The tree of ``clk`` also reaches all 18 SRAM clock pins, each through its port's clock gate, and holds them within 200 ps of the registers' mean arrival. The ``clk`` pin presents 0.033 pF at ss (0.008 pF of pins and 0.026 pF of wire to the tree's root) and 0.030 pF at ff. Insertion delays are late arrivals at the register clock pins, without the derates:
 
 ==========  =============  =========  ==================  =========  ====================
 Clock       Corner         Registers  Insertion (ns)      Mean (ns)  SRAM pins from mean
 ==========  =============  =========  ==================  =========  ====================
-clk         ss_100C_1v60   8,836      4.648 to 5.472      4.826      -0.111 to +0.149 ns
-clk         ff_n40C_1v95   8,836      1.684 to 1.990      1.763      -0.044 to +0.025 ns
-ring_clk    ss_100C_1v60   168        1.392 to 1.408      1.401
-ring_clk    ff_n40C_1v95   168        0.517 to 0.525      0.522
+clk         ss_100C_1v60   8,836      3.873 to 4.310      4.081      -0.174 to +0.161 ns
+clk         ff_n40C_1v95   8,836      1.412 to 1.576      1.498      -0.049 to +0.051 ns
+ring_clk    ss_100C_1v60   168        1.301 to 1.361      1.309
+ring_clk    ff_n40C_1v95   168        0.495 to 0.512      0.498
 ==========  =============  =========  ==================  =========  ====================
 
-Register skew is therefore 0.824 ns on ``clk`` and 0.016 ns on ``ring_clk`` at the slow corner, and 0.306 ns and 0.008 ns at the fast corner. The spread on ``clk`` comes from the equalizer's gated branch, whose registers receive the clock up to 0.65 ns after the mean. It is inside the block, and the port registers stand within 0.12 ns of the mean (sign-off's port skew). The Liberty views carry the same arrivals as their min and max clock tree paths, so the top can balance its own registers against them.
+Register skew is therefore 0.437 ns on ``clk`` and 0.060 ns on ``ring_clk`` at the slow corner, and 0.164 ns and 0.017 ns at the fast corner. With the derates, as the clock report and sign-off read them, the latest ``clk`` sink arrives at 4.72 ns at ss and 1.72 ns at ff (release 1.1: 5.82 and 2.12 ns). The spread is inside the block, and the port registers stand within 0.21 ns of the mean (sign-off's port skew). The Liberty views carry the same arrivals as their min and max clock tree paths, so the top can balance its own registers against them.
 
 Port timing
 -----------
 
-Every port budget is counted from the block's mean register clock arrival, not from the clock port. The hand-off SDC fixes this by a reference pin on the register nearest the mean at both corners. A top that times the block against its own clock must therefore give the neighbouring registers about the block's insertion delay (4.83 ns slow, 1.76 ns fast), or the budgets below move by the difference.
+Every port budget is counted from the block's mean register clock arrival, not from the clock port. The hand-off SDC fixes this by a reference pin on the register nearest the mean at both corners. A top that times the block against its own clock must therefore give the neighbouring registers about the block's insertion delay (4.08 ns slow, 1.50 ns fast), or the budgets below move by the difference.
 
 =============  ================================  ======  =======  ================  ==============
 Interface      Ports                             Input   Output   Setup, ss (ns)    Hold, ff (ns)
 =============  ================================  ======  =======  ================  ==============
-demodulator    ``sample_*``, ``descriptor_*``    5.0     5.0      2.372 / 3.587     0.102 / 0.631
-MAC            ``byte_*``, ``status_*``          5.6     5.6      1.796 / 2.593     0.248 / 0.518
-register ring  ``ring_in``, ``ring_out``         20.0    20.0     28.489 / 26.589   0.112 / 0.679
-scan           ``scan_in``, ``scan_out``         5.0     5.6      2.808 / 2.829     0.291 / 0.381
+demodulator    ``sample_*``, ``descriptor_*``    5.0     5.0      1.174 / 4.090     0.143 / 0.379
+MAC            ``byte_*``, ``status_*``          5.6     5.6      1.589 / 3.314     0.275 / 0.447
+register ring  ``ring_in``, ``ring_out``         20.0    20.0     28.418 / 26.451   0.175 / 0.714
+scan           ``scan_in``, ``scan_out``         5.0     5.6      2.661 / 2.099     0.252 / 0.344
 =============  ================================  ======  =======  ================  ==============
 
-Input and output budgets are the external delays in ns that the block allows, min delays are 0, and slack is given as input / output in functional mode. The register ring budget is on ``ring_clk`` (50 ns), and chain 7's scan ports are on ``ring_clk`` with 5.0 and 5.6 ns. Every ready and valid output leaves a register, and ``byte_ready`` and ``status_ready`` reach the load enables of the output registers directly, so the MAC's ready inputs are not registered inside the block. Outputs are timed into 0.02 pF on the MAC side and 0.01 pF elsewhere, and inputs are driven by a sky130_fd_sc_hd__buf_4. Some port buffers stand a few hundred um inside the edge, so an input pin can present up to 0.139 pF (``descriptor_data[7]``); the timing views give each pin's capacitance.
+Input and output budgets are the external delays in ns that the block allows, min delays are 0, and slack is given as input / output in functional mode. The register ring budget is on ``ring_clk`` (50 ns), and chain 7's scan ports are on ``ring_clk`` with 5.0 and 5.6 ns. Every ready and valid output leaves a register, and ``byte_ready`` and ``status_ready`` reach the load enables of the output registers directly, so the MAC's ready inputs are not registered inside the block. From release 1.2 several inputs (``descriptor_valid``, ``sample_valid``, ``status_ready`` among them) also reach the enables of register clock gates, whose clock runs ahead of the registers' mean, so the demodulator's input slack fell from 2.372 to 1.174 ns; the timing views carry these as setup arcs of the inputs. Outputs are timed into 0.02 pF on the MAC side and 0.01 pF elsewhere, and inputs are driven by a sky130_fd_sc_hd__buf_4. Some port buffers stand a few hundred um inside the edge, so an input pin can present up to 0.187 pF (``sample_data[22]``; 0.139 pF in release 1.1); the timing views give each pin's capacitance.
 
 The resets ``rst_n`` and ``ring_rst_n`` have no budget. They are bounded to 12.5 ns by a maximum delay and enter through reset synchronizers, so the top may drive them from any clock or none. The reset sequence, and what a reset of one domain alone does, are in the interface note (section "Resets"). Both clocks must run while their reset is asserted.
 
@@ -103,7 +103,7 @@ func    scan_en = 0, test_mode = 0      12.5 ns   50 ns       as in the port tab
 shift   scan_en = 1, test_mode = 1      40 ns     40 ns       10 ns in and out on every port
 ======  ==============================  ========  ==========  ====================================
 
-In shift mode the worst setup slack was 4.167 ns (ss) and the worst hold slack 0.079 ns (ff) in the same run.
+In shift mode the worst setup slack was 4.227 ns (ss) and the worst hold slack 0.122 ns (ff) in the same run. Every unit and register clock gate takes ``scan_en`` as its test enable and is open in shift. The SRAM port gates have their test enable tied low, so in shift a port is clocked exactly when its scrambled select is high, as an ungated port would be, and the SRAM contents are not kept over shift. In capture every gate follows its functional enable from the scanned state, so the tester's patterns must model the gates and a scanned SRAM select and write can write the SRAM; no constraint file of the block times capture.
 
 Hand-off files
 --------------
@@ -139,7 +139,7 @@ Other checks
 View checks
 -----------
 
-``make handoff`` ends by running ``scripts/check_handoff.py`` on the views that it wrote. The check holds the abstract and the netlist to the layout, and the timing views and the parasitics to a sign-off run of the same layout, named by ``HANDOFF_SIGNOFF`` (default ``build/signoff/iliamna_fec_eco``). It fails, naming the item, on every mismatch and on any file, section or line that it cannot read. ``make handoff-check-damaged`` copies the views, moves ``ring_in`` 20 um along the north edge of the abstract and deletes the late clock-to-output arc of ``byte_valid`` from the slow view, and passes only when the check then fails with both items named.
+``make handoff`` ends by running ``scripts/check_handoff.py`` on the views that it wrote. The check holds the abstract and the netlist to the layout, and the timing views and the parasitics to a sign-off run of the same layout, named by ``HANDOFF_SIGNOFF`` (default ``build/signoff/iliamna_fec``). It fails, naming the item, on every mismatch and on any file, section or line that it cannot read. ``make handoff-check-damaged`` copies the views, moves ``ring_in`` 20 um along the north edge of the abstract and deletes the late clock-to-output arc of ``byte_valid`` from the slow view, and passes only when the check then fails with both items named.
 
 The check compares the following:
 
@@ -153,7 +153,7 @@ The check compares the following:
 Results
 ~~~~~~~
 
-On the release build of release 1.1 (run 13) the check passed. Differences are view minus flat, in ns.
+On the release build of release 1.2 the check passed. Differences are view minus flat, in ns.
 
 =======================  ====================================================================  ======
 Item                     Result                                                                Status
@@ -161,17 +161,17 @@ Item                     Result                                                 
 signal pins              113 as in the DEF (west 60, east 29, north 24, south 0)               pass
 supply pins              ``VDD`` and ``VSS``, 73 met5 shapes each, as in the DEF               pass
 outline and obstruction  3,019.2 x 2,012.8 um, an L on 8 layers, keep-out open                 pass
-netlist                  56,332 instances and 220,316 connections equal                        pass
-SPEF, ss_100C_1v60       57,761 nets, total C 797.067 pF and R 7,840.3 kohm, every net equal   pass
-SPEF, ff_n40C_1v95       57,761 nets, total C 644.555 pF and R 5,899.1 kohm, every net equal   pass
-Liberty, ss_100C_1v60    140 figures; outputs within -0.012 (``scan_out[6]`` setup)            pass
-Liberty, ff_n40C_1v95    139 figures; outputs within -0.004 (``status_data[4]`` setup)         pass
+netlist                  49,539 instances and 191,263 connections equal                        pass
+SPEF, ss_100C_1v60       50,998 nets, total C 747.085 pF and R 7,166.9 kohm, every net equal   pass
+SPEF, ff_n40C_1v95       50,998 nets, total C 605.706 pF and R 5,331.5 kohm, every net equal   pass
+Liberty, ss_100C_1v60    200 figures; outputs within -0.013 (``scan_out[5]`` setup)            pass
+Liberty, ff_n40C_1v95    200 figures; outputs within -0.003 (``status_valid`` setup)           pass
 fast view                38 outputs, every ff arc below the ss arc                             pass
 =======================  ====================================================================  ======
 
-The largest difference on an output is 12 ps, with the view the more pessimistic, and no input reads above its flat bound by more than 50 ps. That is acceptable because 50 ps is the hold uncertainty that every block path carries, so a top timed from the views cannot pass a hold miss that flat timing would see by more than that margin. Inputs can read well below their bound (down to -0.445 ns on the setup of ``sample_valid`` at ss). Such a figure is either a pessimistic view or a port whose worst path ends where the reports kept another input's path, and the check cannot tell which. ``rst_n`` and ``ring_rst_n`` have arcs but no budget, and are not compared.
+The largest difference on an output is 13 ps, with the view the more pessimistic, and no input reads above its flat bound by more than 50 ps. That is acceptable because 50 ps is the hold uncertainty that every block path carries, so a top timed from the views cannot pass a hold miss that flat timing would see by more than that margin. Inputs can read well below their bound (down to -0.803 ns on the setup of ``descriptor_data[31]`` at ss), and 34 input figures are not decided. Such a figure is either a pessimistic view or a port whose worst path ends where the reports kept another input's path, and the check cannot tell which. ``rst_n`` and ``ring_rst_n`` have arcs but no budget, and are not compared.
 
-Release 1.0's views (run 11) passed the same check with the same Liberty figures. The same check on the layout of run 10 failed on one item, the hold of ``scan_in[5]`` at ss_100C_1v60, which the view read 98 ps above flat timing. That input had no buffer at its pin and drove 0.174 pF of wire, which the view lumps into the pin's capacitance. The scan inputs get buffers at their pins since commit 802a4c3. The timing repair later replaced five of the eight with its own buffers, further inside. ``make handoff-check-damaged`` failed the check as required, naming ``ring_in`` and the missing arc of ``byte_valid``.
+Release 1.1's views (run 13) and release 1.0's (run 11) passed the same check. The same check on the layout of run 10 failed on one item, the hold of ``scan_in[5]`` at ss_100C_1v60, which the view read 98 ps above flat timing. That input had no buffer at its pin and drove 0.174 pF of wire, which the view lumps into the pin's capacitance. The scan inputs get buffers at their pins since commit 802a4c3. The timing repair later replaced five of the eight with its own buffers, further inside. ``make handoff-check-damaged`` failed the check as required, naming ``ring_in`` and the missing arc of ``byte_valid``.
 
 Metal fill
 ----------
@@ -185,16 +185,16 @@ The kit's density deck bounds each layer from above only. It takes the clear are
 
 The deck has no minimum density and no sliding window, so no deck of the kit checks on the block the minimum density that the chip's fill is there to reach.
 
-The sign-off configuration runs the density deck with the main deck (``density = true``), so it ran on the GDS that is handed off, in run 13 (release 1.0's GDS gave the same figures in run 11):
+The sign-off configuration runs the density deck with the main deck (``density = true``), so it ran on the GDS that is handed off, in the whole run that recorded the release 1.2 figures:
 
 =====  ==========  ==========  =======
 Layer  Clear area  Limit       Markers
 =====  ==========  ==========  =======
 li1    85.7%       40% clear   0
-met1   78.4%       40% clear   0
-met2   89.9%       40% clear   0
-met3   92.1%       40% clear   0
-met4   89.0%       40% clear   0
+met1   78.5%       40% clear   0
+met2   90.1%       40% clear   0
+met3   92.3%       40% clear   0
+met4   89.1%       40% clear   0
 met5   88.6%       24% clear   0
 =====  ==========  ==========  =======
 

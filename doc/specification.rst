@@ -311,14 +311,14 @@ The SRAM saving rests on the typical-only SRAM views, which charge one energy pe
 Group          1.1 mW   estimate   1.2 (run 15)
 ============== ======== ========== ===========
 macro          69.3     46.5       46.6
-sequential     28.5     14.4       15.7
-clock          15.7     15.0       14.4
-combinational  11.4     9.5        9.2
+sequential     28.5     14.4       15.8
+clock          15.7     15.0       17.9
+combinational  11.4     9.5        9.3
 leakage        0.1      0.1        0.1
-all            124.9    85.5       86.0
+all            124.9    85.5       89.7
 ============== ======== ========== ===========
 
-The power goal in the sign-off configuration is 90 mW, the estimate with 5% kept for the clock tree, which was not built when the goal was set.
+The power goal in the sign-off configuration is 90 mW, the estimate with 5% kept for the clock tree, which was not built when the goal was set. The release layout draws 89.65 mW, 0.35 mW under it. Its clock group is 3.7 mW above the first gated layout's (14.2 mW), because the release tree copies widely spread register gates (276 copies) and has 1,507 buffers against 1,171, each of them in front of the gates and so on every edge.
 
 Power grid
 ----------
