@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. The release for the chip is 1.2, which keeps the outline, pins and keep-out of releases 1.0 and 1.1 and gates the clock at the register banks and the SRAM ports. Its routed netlist holds 49,530 placed standard cells (fill, decap and taps aside) and nine SRAM macros. It runs its core at 80 MHz and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
+iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. The release for the chip is 1.2, which keeps the outline, pin edges and keep-out of releases 1.0 and 1.1, moves most pins along their edges (below), and gates the clock at the register banks and the SRAM ports. Its routed netlist holds 49,530 placed standard cells (fill, decap and taps aside) and nine SRAM macros. It runs its core at 80 MHz and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
 
 Unless a figure names another source, it comes from release 1.2: ``make handoff`` on the working build whose whole sign-off run recorded the release figures (SIGNOFF PASS), whose layout the clean checkout of run 15 rebuilt byte for byte. The hand-off SPEF is sign-off's extraction of the same layout (the kit's calibre rules, maximum at ss_100C_1v60 and minimum at ff_n40C_1v95, with the kit's via resistances), and the hand-off sessions time each corner with the block's own constraints. Their worst setup slack at ss_100C_1v60 equals sign-off's (+0.854 against +0.855 ns). Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
 
@@ -13,13 +13,32 @@ The macro is a 3,019.2 x 2,012.8 um rectangle with its origin at the lower left 
 ======  =====  ====  ==============================  ===============================================
 Edge    Layer  Pins  Span                            Ports
 ======  =====  ====  ==============================  ===============================================
-west    met3   60    y = 1,008.1 to 1,312.7 um       ``sample_*``, ``descriptor_*``
-east    met3   29    y = 1,046.2 to 1,201.2 um       ``byte_*``, ``status_*``
+west    met3   60    y = 885.7 to 1,114.2 um         ``sample_*``, ``descriptor_*``
+east    met3   29    y = 853.1 to 929.2 um           ``byte_*``, ``status_*``
 north   met2   24    x = 20.5 to 2,997.6 um          ``clk``, ``rst_n``, ``ring_*``, ``scan_*``, ``test_mode``
 south   none   0
 ======  =====  ====  ==============================  ===============================================
 
 Every signal pin is a 0.8 x 0.3 um rectangle (met3) or a 0.14 x 0.485 um rectangle (met2) touching the outline. The GDS carries each pin shape on the pin datatype and again on the drawing datatype, so the top's wires join them in the deck.
+
+Release 1.2 moves pins. Every pin keeps its edge, layer and shape, but the floorplan's pin placer orders the pins along each edge by the netlist, and the gated netlist of release 1.2 moved 105 of the 113 signal pins along their edges; only the eight ``scan_in`` pins kept their places. Pin centres, release 1.1 against release 1.2, from the two releases' abstracts:
+
+======================  ==========================  ==========================
+Pins                    Release 1.1 (um)            Release 1.2 (um)
+======================  ==========================  ==========================
+``sample_*`` (26)       y = 1,176.7 to 1,266.5      y = 997.2 to 1,114.2
+``descriptor_*`` (34)   y = 972.7 to 1,209.4        y = 885.7 to 1,005.4
+``byte_*`` (11)         y = 929.2 to 1,005.4        y = 853.1 to 880.3
+``status_*`` (18)       y = 945.5 to 1,002.7        y = 883.0 to 929.2
+``ring_*`` (4)          x = 1,976.4 to 2,055.5      x = 1,943.3 to 1,998.5
+``scan_out*`` (8)       x = 690.2 to 1,139.2        x = 1,494.3 to 1,512.7
+``clk``                 x = 1,516.4                 x = 1,468.6
+``rst_n``               x = 1,981.9                 x = 1,389.4
+``scan_en``             x = 1,970.9                 x = 1,928.6
+``test_mode``           x = 1,987.4                 x = 1,385.8
+======================  ==========================  ==========================
+
+A floorplan that placed every pin where release 1.1 has it was tried on the release 1.2 netlist. Its detailed routing ended with 54 violations at the north edge and an antenna violation, and it was not taken, so a top that used release 1.1's abstract must take the new one.
 
 Keep-out
 --------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release records are ``release_1.0.rst`` and ``release_1.1.rst``.
+One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release records are ``release_1.0.rst``, ``release_1.1.rst`` and ``release_1.2.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +156,23 @@ One row per run that reached a stage worth recording. Slack is in ns at the slow
      - 0
      - 6.08
      - `13_release_1.1_signoff.rst`
+   * - 14
+     - release 1.2 clock network: gated synthesis (511 register gates, SRAM port gates) and tree trials, working builds of commits 6971706 to ab96346
+     - trials to routing; sign-off --only on two layouts (the first failed clocks on slew, the second passed)
+     - 0.854
+     - 0
+     - 0.122
+     - 0
+     - 0
+     - 6.08
+     - `14_clock_network.rst`
+   * - 15
+     - release 1.2: whole run with --record on the working build of ab96346, then clean checkout of the release commit
+     - SIGNOFF PASS, 29 checks, recorded (61 min, 11.3 GB); make signoff --release on the clean checkout
+     - 0.855 (sign-off)
+     - 0
+     - 0.122 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `15_release_1.2_signoff.rst`
