@@ -38,7 +38,7 @@ Pins                    Release 1.1 (um)            Release 1.2 (um)
 ``test_mode``           x = 1,987.4                 x = 1,385.8
 ======================  ==========================  ==========================
 
-A floorplan that placed every pin where release 1.1 has it was tried on the release 1.2 netlist. Its detailed routing ended with 54 violations at the north edge and an antenna violation, and it was not taken, so a top that used release 1.1's abstract must take the new one.
+A floorplan that placed every pin where release 1.1 has it was tried on the release 1.2 netlist. Its detailed routing ended with 54 off-grid violations on the ``scan_in`` pins, whose shapes the pin list had placed half a grid step off, and an antenna violation, and it was not taken, so a top that used release 1.1's abstract must take the new one.
 
 Keep-out
 --------

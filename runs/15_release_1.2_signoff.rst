@@ -67,6 +67,6 @@ The IHP reference was synthesized from the same RTL with the kit's scan-enabled 
 
 The project's checks on the release layout (``make checks``): the scan shift passes through all eight chains (every register and unit gate open through ``scan_en``), the reset X check passes on the RTL, the synthesized netlist and the routed netlist, the clock report and picture are written, the activity check and the model's tests pass, and the RS unit bench passes with the gated memory wrapper (66 blocks). ``make handoff`` wrote the views and its check passed; ``make handoff-check-damaged`` failed the check as required.
 
-The floorplan's pin placer orders the pins along each edge by the netlist, so the gated netlist moved 105 of the 113 signal pins along their edges against release 1.1. A floorplan that placed every pin where release 1.1's routed DEF has it was tried on the working build after the run: global routing was close to the release layout's (7,968 gcell edges over their cut capacity against 6,186, tightest at the EQ corner in both), but detailed routing ended with 54 violations, all at the north edge at y = 2,012.3 to 2,012.8 um beside the met2 pins, and one antenna violation, so it was not taken and the moves are listed in doc/integration.rst. The cause at the north edge was not found.
+The floorplan's pin placer orders the pins along each edge by the netlist, so the gated netlist moved 105 of the 113 signal pins along their edges against release 1.1. A floorplan that placed every pin where release 1.1's routed DEF has it was tried on the working build after the run: global routing was close to the release layout's (7,968 gcell edges over their cut capacity against 6,186, tightest at the EQ corner in both), but detailed routing ended with 54 violations, all at the north edge at y = 2,012.3 to 2,012.8 um beside the met2 pins, and one antenna violation, so it was not taken and the moves are listed in doc/integration.rst. All 54 are off-grid violations on the eight ``scan_in`` pins: their met2 shapes are 0.485 um high, so a centre placed from the DEF lies half a grid step off, and the pin's edges came out at y = 2,012.313 and 2,012.803 um. A pin list with a grid-aligned centre and height was not tried, nor a repair of the antenna violation.
 
 Not run: a top-level design with the views, timing of capture mode, a trial of the tree on IHP, and dynamic power or IR drop.
