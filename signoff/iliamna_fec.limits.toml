@@ -14,6 +14,14 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.375]
 
+# Capture runs at the shift clock, and binds only once a capture mode is timed
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.375]
+optional = true
+
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
@@ -33,6 +41,15 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+optional = true
 
 [[timing.port]]
 name = "sample_*"
