@@ -64,13 +64,20 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	@grep -h 'FLOW-040' $(@D)/synth.log
 
 # FLOORPLAN
+# The pin map; another plan can be tried with PIN_PLAN.
+PIN_PLAN ?= flow/pins.toml
 floorplan: $(BUILD)/floorplan/floorplan.odb
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/synth.v FORCE
-	$(call stamp,$< flow/floorplan.py flow/floorplan.tcl flow/open.tcl flow/report.tcl $(SDC_FILES) $(SRAM_LEFS))
+	$(call stamp,$< flow/floorplan.py flow/pins.py $(PIN_PLAN) flow/floorplan.tcl flow/open.tcl flow/report.tcl $(SDC_FILES) $(SRAM_LEFS))
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 	python3 flow/floorplan.py --netlist $(BUILD)/synth/synth.v --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
 	  --tcl $(@D)/geometry.tcl --json $(@D)/geometry.json
+	python3 flow/pins.py --plan $(PIN_PLAN) --geometry $(@D)/geometry.json --tcl $(@D)/pins.tcl --json $(@D)/pins.json
 	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/synth/synth.v STAGE_OUT=$(@D) $(PNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
+
+# The table of pin centres in the integration notes is written from the pin map; CI holds the committed copy to it.
+pin-map: $(BUILD)/floorplan/floorplan.odb
+	python3 flow/pins.py --plan $(PIN_PLAN) --geometry $(BUILD)/floorplan/geometry.json --rst doc/pin_map.rst
 
 # POWER GRID
 pdn: $(BUILD)/pdn/pdn.odb
@@ -226,8 +233,10 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha
 
 # CI
 SIGNOFF_CONFIG ?= signoff/iliamna_fec.toml
-# The floorplan check must also fail on a flipped north macro and a ring pin moved to the south edge.
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --geometry $(BUILD)/floorplan/geometry.json --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+# The floorplan check must also fail on a flipped north macro, a ring pin moved to the south edge, a sample pin moved 2 um
+# along the west edge and the byte_ready pin buffer moved 105 um into the die.
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --geometry $(BUILD)/floorplan/geometry.json --pins $(BUILD)/floorplan/pins.json \
+  --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 ci:
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
@@ -235,8 +244,14 @@ ci:
 	test -s $(BUILD)/place/checks.log && ! grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/place/checks.log
 	$(FLOORPLAN_CHECK) --def $(BUILD)/place/place.def --chains $(BUILD)/place/chains.tsv --flow flow/*.tcl
 	sed -e 's/^\(    - u_sova_decoder.u_surv.u_macro [a-z0-9_]* + FIXED ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' \
-	  -e '/^    - ring_in + NET/,/PLACED/s/PLACED ( \([0-9]*\) [0-9]* )/PLACED ( \1 0 )/' $(BUILD)/place/place.def > $(BUILD)/place/bad.def
-	{ $(FLOORPLAN_CHECK) --def $(BUILD)/place/bad.def > $(BUILD)/place/bad.log; test $$? -eq 1; } && grep 'FAIL macro SURV is N' $(BUILD)/place/bad.log && grep 'FAIL pin ring_in' $(BUILD)/place/bad.log
+	  -e '/^    - ring_in + NET/,/FIXED/s/FIXED ( \([0-9]*\) [0-9]* )/FIXED ( \1 0 )/' \
+	  -e '/^    - sample_data\[5\] + NET/,/FIXED/s/FIXED ( \([0-9]*\) 1118940 )/FIXED ( \1 1120940 )/' \
+	  -e 's/^\(    - pin_byte_ready [a-z0-9_]* + FIXED ( \)[0-9]*/\12900000/' $(BUILD)/place/place.def > $(BUILD)/place/bad.def
+	{ $(FLOORPLAN_CHECK) --def $(BUILD)/place/bad.def > $(BUILD)/place/bad.log; test $$? -eq 1; } && grep 'FAIL macro SURV is N' $(BUILD)/place/bad.log \
+	  && grep 'FAIL pin ring_in' $(BUILD)/place/bad.log && grep 'FAIL pin sample_data\[5\] on met3 at 0.000 1120.790' $(BUILD)/place/bad.log \
+	  && grep 'FAIL pin byte_ready: its buffer pin_byte_ready stands' $(BUILD)/place/bad.log
+	python3 flow/pins.py --plan $(PIN_PLAN) --geometry $(BUILD)/floorplan/geometry.json --rst $(BUILD)/floorplan/pin_map.rst
+	cmp doc/pin_map.rst $(BUILD)/floorplan/pin_map.rst
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def --out build/signoff/ci-early
 	$(MAKE) ihp-synth
@@ -247,7 +262,7 @@ ci:
 CHECKS := $(BUILD)/checks
 SCAN_NETLIST ?= $(BUILD)/eco/eco.odb
 CLOCK_DEF ?= $(BUILD)/eco/eco.def
-.PHONY: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture checks tools-present signoff
+.PHONY: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture pin-picture pin-check pin-map checks tools-present signoff
 scan-shift: $(SCAN_NETLIST)
 	$(SCAN_SHIFT) $(SCAN_NETLIST) $(BUILD)/place/chains.tsv $(CHECKS)/scan
 xcheck-rtl:
@@ -265,6 +280,10 @@ clock-report: $(CLOCK_DEF) $(BUILD)/eco/eco.max.spef $(BUILD)/eco/eco.min.spef
 clock-picture: $(CLOCK_DEF)
 	mkdir -p $(CHECKS)/clock
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLOCK_DEF) PICTURE_PNG=$(CHECKS)/clock/clock_tree.png openroad -no_splash -exit flow/clock_picture.tcl > $(CHECKS)/clock_picture.log 2>&1 || { tail -5 $(CHECKS)/clock_picture.log; exit 1; }
+# The pins of the west, east and north edges with their nets and pin buffers, one picture per edge.
+pin-picture: $(CLOCK_DEF)
+	mkdir -p $(CHECKS)/pins
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLOCK_DEF) PICTURE_DIR=$(CHECKS)/pins openroad -no_splash -exit flow/pin_picture.tcl > $(CHECKS)/pin_picture.log 2>&1 || { tail -5 $(CHECKS)/pin_picture.log; exit 1; }
 # Closed fractions of every clock gate and SRAM port in the workload run, on the synthesized netlist (the power plan's
 # figures) or on any other netlist given as ACTIVITY_NETLIST.
 ACTIVITY_NETLIST ?= $(BUILD)/synth/synth.v
@@ -277,7 +296,7 @@ model-test:
 	python3 -m model.test_model
 unit-rs:
 	python3 tests/unit/rs/run.py
-checks: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture activity model-test unit-rs
+checks: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture pin-picture pin-check activity model-test unit-rs
 
 # SIGN-OFF
 # The block is built from a clean build to GDS and judged in one whole sign-off run, with its log in the build folder.
@@ -364,6 +383,12 @@ HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
 HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --signoff $(HANDOFF_SIGNOFF) --layout $(HANDOFF_DEF) \
   --sdc $(HANDOFF)/$(TOP).func.sdc --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
   --corner $(SLOW_CORNER) $(SLOW_LIB) --corner $(FAST_CORNER) $(FAST_LIB)
+
+# PIN CHECK
+# The routed layout's pins against the pin map, and its pin buffers and pin loads, the latter from the hand-off timing views.
+pin-check: $(CLOCK_DEF) $(HANDOFF)/$(TOP).$(SLOW_CORNER).lib $(HANDOFF)/$(TOP).$(FAST_CORNER).lib
+	$(FLOORPLAN_CHECK) --def $(CLOCK_DEF) --chains $(BUILD)/place/chains.tsv \
+	  --liberty $(SLOW_CORNER)=$(HANDOFF)/$(TOP).$(SLOW_CORNER).lib --liberty $(FAST_CORNER)=$(HANDOFF)/$(TOP).$(FAST_CORNER).lib
 
 # The check must also fail on a copy of the views with ring_in moved 20 um along the abstract's north edge and the late
 # clock-to-output arc of byte_valid gone from the slow view.

@@ -54,6 +54,11 @@ foreach pin_name $violators {
       continue
     }
     set master [get_property $inst ref_name]
+    # Pin buffers keep the size that the pin map's rule gives them, so a miss there stays for the sign-off to report.
+    if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+      puts "eco: $name ($master) is held and keeps its size"
+      continue
+    }
     set larger [larger_master $master]
     if {$larger eq ""} {
       puts "eco: $name ($master) has no larger size"

@@ -102,10 +102,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set clock [expr {$chain == 7 ? "ring_clk" : "clk"}]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in_$chain"]
-    $scan_in connect $net
+  # The chain starts at the output of the scan input's pin buffer.
+  set pin_net [$scan_in getNet]
+  set net "NULL"
+  foreach iterm [$pin_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set net [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  if {$net eq "NULL" || [llength [$pin_net getITerms]] != 1} {
+    error "scan stitch: scan_in\[$chain\] does not drive exactly one pin buffer"
   }
   set position 0
   foreach inst $cells {
@@ -115,17 +121,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
     incr position
   }
 
-  # The RTL ties scan_out low. The port buffer, or the port itself, leaves the tie and takes the last flop of the chain.
-  set port_net [$scan_out getNet]
-  set driver [$port_net getFirstOutput]
-  if {$driver ne "NULL" && [string match sky130_fd_sc_hd__buf_* [[[$driver getInst] getMaster] getName]]} {
-    set load [[$driver getInst] findITerm A]
-  } else {
-    set load $scan_out
+  # The RTL ties scan_out low. The pin buffer leaves the tie and takes the last flop of the chain. It is held against
+  # every later change, so its hold is lifted for this one connection.
+  set buffer [[[$scan_out getNet] getFirstOutput] getInst]
+  if {![string match pin_scan_out_* [$buffer getName]]} {
+    error "scan stitch: scan_out\[$chain\] is driven by [$buffer getName], not its pin buffer"
   }
+  set load [$buffer findITerm A]
   set tied [$load getNet]
+  $buffer setDoNotTouch 0
   $load disconnect
   $load connect $net
+  $buffer setDoNotTouch 1
   if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
     odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
     odb::dbNet_destroy $tied

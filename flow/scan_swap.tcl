@@ -2,7 +2,8 @@ source flow/open.tcl
 
 # SCAN FLOPS
 # Every flop takes its scan twin under the same name, with the enable on scan_en. Scan data stay open until the chains are stitched after placement.
-set scan_enable [[$block findBTerm scan_en] getNet]
+# scan_en reaches the flops and gates from the output of its pin buffer.
+set scan_enable [[[$block findInst pin_scan_en] findITerm X] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} [[$inst getMaster] getName] -> base]} {

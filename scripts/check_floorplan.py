@@ -21,6 +21,8 @@ ROWS = {"north": ("MX", ["FS2", "FS3", "DIFF0", "SURV"]), "south": ("R0", ["FS0"
 CHAINS = 8
 RING_CHAIN = 7
 GRID = 0.005
+PIN_CELL_DISTANCE = 20.0
+PIN_LOAD_PF = 0.010
 LAYER_ORDER = {"met1": 1, "met2": 2, "met3": 3, "met4": 4, "met5": 5}
 
 
@@ -43,7 +45,7 @@ def read_lef(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "wire_layers": set(), "blockages": []}
+    design = {"components": {}, "pins": {}, "pin_boxes": {}, "nets": {}, "wire_layers": set(), "blockages": []}
     section = None
     statement = ""
     for line in open(path):
@@ -81,14 +83,44 @@ def read_def(path):
             match = re.match(r"-\s+(\S+)", text)
             layer = re.search(r"\+\s+LAYER\s+(\S+)", text)
             place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
-            if match and place:
+            if match and place and not re.search(r"\+\s+USE\s+(POWER|GROUND)", text):
                 name = match.group(1).replace("\\", "")
                 design["pins"][name] = (layer.group(1) if layer else None, int(place.group(1)), int(place.group(2)))
+                direction = re.search(r"\+\s+DIRECTION\s+(\S+)", text)
+                design.setdefault("directions", {})[name] = direction.group(1) if direction else None
+                shape = re.search(r"\+\s+LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+                orient = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+(\S+)", text)
+                if shape and orient and orient.group(1) == "N":
+                    x, y = int(place.group(1)), int(place.group(2))
+                    x1, y1, x2, y2 = (int(value) for value in shape.groups())
+                    design["pin_boxes"][name] = (x + x1, y + y1, x + x2, y + y2)
         elif section == "NETS":
             design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(met\d|li1)", text))
+            match = re.match(r"-\s+(\S+)\s*(.*?)(?:\s\+\s|;)", text + " ;")
+            if match:
+                name = match.group(1).replace("\\", "")
+                pairs = [(a.replace("\\", ""), b.replace("\\", "")) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))]
+                design["nets"][name] = {"pins": [b for a, b in pairs if a == "PIN"], "terms": [(a, b) for a, b in pairs if a != "PIN"],
+                                        "use": (re.search(r"\+\s+USE\s+(\S+)", text) or [None, None])[1]}
         elif section == "BLOCKAGES":
             design["blockages"].append(text)
     return design
+
+
+def read_pin_loads(path):
+    # Bus pins stand inside bus groups of the view, one pin group a bit.
+    loads = {}
+    pin = None
+    for line in open(path):
+        match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+        if match:
+            pin = match.group(1).replace("\\", "")
+            continue
+        match = re.match(r"\s*capacitance\s*:\s*([0-9.eE+-]+)", line)
+        if match and pin is not None:
+            loads[pin] = float(match.group(1))
+            pin = None
+    return loads
 
 
 def main():
@@ -98,6 +130,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--chains", help="chains.tsv of the scan stitch")
     parser.add_argument("--flow", nargs="*", default=[], help="flow scripts whose routing layers are checked")
+    parser.add_argument("--pins", help="pins.json of the pin map")
+    parser.add_argument("--liberty", action="append", default=[], help="CORNER=PATH of a hand-off timing view")
     args = parser.parse_args()
 
     sizes, classes = read_lef(args.lef)
@@ -126,6 +160,8 @@ def main():
             continue
         if status == "UNPLACED":
             fail(f"{name} is not placed")
+        if master.startswith("sky130_fd_sc_hd__fill_"):
+            continue
         area += sizes[master][0] * sizes[master][1]
     if unknown:
         fail(f"masters missing from the LEF files: {', '.join(sorted(unknown)[:5])}")
@@ -174,6 +210,82 @@ def main():
         for pattern in patterns:
             if not any(fnmatch.fnmatch(pin.split("[")[0], pattern) for pin in design["pins"]):
                 fail(f"no pin matches {pattern}")
+
+    # PIN MAP
+    # Every pin has exactly the planned layer and shape.
+    if args.pins:
+        pin_plan = {pin["name"]: pin for pin in json.load(open(args.pins))["pins"]}
+        for name in sorted(set(design["pins"]) - set(pin_plan)):
+            fail(f"pin {name} is not in the pin map")
+        for name, pin in pin_plan.items():
+            if name not in design["pins"]:
+                fail(f"pin {name} of the pin map is not in the DEF")
+                continue
+            box = design["pin_boxes"].get(name)
+            wanted = tuple(round(value * dbu) for value in pin["box"])
+            if design["pins"][name][0] != pin["layer"] or box is None or any(abs(a - b) > 1 for a, b in zip(box, wanted)):
+                shown = "none" if box is None else " ".join(f"{value / dbu:.3f}" for value in box)
+                fail(f"pin {name} on {design['pins'][name][0]} at {shown}, the pin map has {pin['layer']} at "
+                     + " ".join(f"{value:.3f}" for value in pin["box"]))
+
+    # PIN BUFFERS
+    # An input pin drives exactly one cell and an output pin is driven by exactly one, a buffer fixed within 20 um of the
+    # pin (from the pin's centre to the cell's centre, along x and y).
+    pin_cells = {}
+    if args.pins:
+        nets_of_pin = {}
+        for net_name, net in design["nets"].items():
+            for pin in net["pins"]:
+                nets_of_pin[pin] = net
+        for name in sorted(design["pins"]):
+            net = nets_of_pin.get(name)
+            box = design["pin_boxes"].get(name)
+            if net is None or box is None:
+                fail(f"pin {name} has no net or no shape in the DEF")
+                continue
+            wanted_pin = "A" if design["directions"].get(name) == "INPUT" else "X"
+            if len(net["terms"]) != 1 or len(net["pins"]) != 1:
+                fail(f"pin {name} connects {len(net['terms'])} cells and {len(net['pins'])} pins")
+                continue
+            cell, cell_pin = net["terms"][0]
+            master, status, x, y, orient = design["components"].get(cell, (None, None, 0, 0, None))
+            if master is None or not re.fullmatch(r"sky130_fd_sc_hd__(clk)?buf_\d+", master) or cell_pin != wanted_pin:
+                fail(f"pin {name} reaches {cell}/{cell_pin} ({master}), not a buffer's {wanted_pin}")
+                continue
+            if status != "FIXED":
+                fail(f"pin {name}: its buffer {cell} is {status}, not fixed")
+            cell_width, cell_height = sizes[master]
+            centre_x = (box[0] + box[2]) / 2 / dbu
+            centre_y = (box[1] + box[3]) / 2 / dbu
+            distance = abs(x / dbu + cell_width / 2 - centre_x) + abs(y / dbu + cell_height / 2 - centre_y)
+            pin_cells[name] = (cell, master, distance)
+            if distance > PIN_CELL_DISTANCE:
+                fail(f"pin {name}: its buffer {cell} stands {distance:.2f} um from the pin")
+        clock_cell = pin_cells.get("clk")
+        if clock_cell and not clock_cell[1].startswith("sky130_fd_sc_hd__clkbuf_"):
+            fail(f"the clk pin drives {clock_cell[1]}, not a clock buffer at the root of the tree")
+        if pin_cells:
+            name, (cell, master, distance) = max(pin_cells.items(), key=lambda item: item[1][2])
+            print(f"check_floorplan: {len(pin_cells)} pin buffers, farthest {distance:.2f} um ({name}, {cell})")
+
+    # PIN LOADS
+    # The hand-off timing views give each input pin's capacitance, wire to its buffer included.
+    for entry in args.liberty:
+        corner, path = entry.split("=", 1)
+        loads = read_pin_loads(path)
+        inputs = [name for name, direction in design.get("directions", {}).items() if direction == "INPUT"]
+        missing = [name for name in inputs if name not in loads]
+        if missing:
+            fail(f"{corner}: the timing view gives no capacitance for {', '.join(missing[:5])}")
+        measured = {name: loads[name] for name in inputs if name in loads}
+        if not measured:
+            fail(f"{corner}: no input pin capacitance read from {path}")
+            continue
+        largest = max(measured, key=measured.get)
+        print(f"check_floorplan: {corner} largest input pin load {measured[largest]:.4f} pF ({largest})")
+        for name, value in sorted(measured.items()):
+            if value > PIN_LOAD_PF:
+                fail(f"{corner}: input pin {name} presents {value:.4f} pF")
 
     # MACROS
     placed = {macro["role"]: macro for macro in plan["macros"]}
