@@ -9,6 +9,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [files]
 synth = "build/synth/synth.v"
 def = "build/eco/eco.def"
@@ -50,6 +54,12 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset.stage1"]
 modes = ["func"]
 reason = "the ring reset pin, asserted and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in capture test_mode bypasses both reset synchronizers, so each reset pin reaches the clears and port resets of its domain directly; their delay is bounded by the reset maximum delay of the constraints, and the tester must hold them steady around each capture edge because removal is not timed from them"
 
 [[crossing]]
 scheme = "qualified"
