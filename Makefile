@@ -149,17 +149,18 @@ define extract
 endef
 
 # ELECTRICAL ECO
-# The routed layout is extracted at the slow corner, and each driver of a net still over its slew limit is upsized in a
-# scripted ECO round on the final database. With nothing to mend the round only copies the layout.
+# The routed layout is extracted at both corners. Each driver of a net still over its slew limit is upsized, and each
+# endpoint under the hold margin gets a delay cell, in a scripted ECO round on the final database. With nothing to mend
+# the round only copies the layout.
 eco: $(BUILD)/eco/eco.odb
 $(BUILD)/final/extract.sha: $(BUILD)/final/final.odb FORCE
 	$(call stamp,$(BUILD)/final/final.def $(EXTRACTION_INPUTS))
-$(BUILD)/final/final.max.spef: $(BUILD)/final/extract.sha
-	$(call extract,$(BUILD)/final/final.def,max,$@)
-$(BUILD)/eco/inputs.sha: $(BUILD)/final/final.odb $(BUILD)/final/final.max.spef FORCE
-	$(call stamp,$< $(BUILD)/final/final.max.spef flow/eco_electrical.tcl flow/eco.tcl flow/open.tcl $(SDC_FILES))
+$(BUILD)/final/final.%.spef: $(BUILD)/final/extract.sha
+	$(call extract,$(BUILD)/final/final.def,$*,$@)
+$(BUILD)/eco/inputs.sha: $(BUILD)/final/final.odb $(BUILD)/final/final.max.spef $(BUILD)/final/final.min.spef FORCE
+	$(call stamp,$< $(BUILD)/final/final.max.spef $(BUILD)/final/final.min.spef flow/eco_electrical.tcl flow/eco.tcl flow/open.tcl $(SDC_FILES))
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
-	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/final/final.odb STAGE_OUT=$(@D) ECO_EDITS=$(@D)/edits.tcl SLOW_SPEF=$(BUILD)/final/final.max.spef $(PNR) flow/eco_electrical.tcl > $(@D)/find.log 2>&1 || { tail -30 $(@D)/find.log; exit 1; }
+	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/final/final.odb STAGE_OUT=$(@D) ECO_EDITS=$(@D)/edits.tcl SLOW_SPEF=$(BUILD)/final/final.max.spef FAST_SPEF=$(BUILD)/final/final.min.spef $(PNR) flow/eco_electrical.tcl > $(@D)/find.log 2>&1 || { tail -30 $(@D)/find.log; exit 1; }
 	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/final/final.odb STAGE_OUT=$(@D) ECO_EDITS=$(@D)/edits.tcl $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
 
 # CLOSURE REPORT

@@ -69,4 +69,33 @@ foreach pin_name $violators {
     puts "eco: $name $master -> $larger for $pin_name"
   }
 }
+
+# HOLD REPAIR
+# Hold is repaired before routing with a margin on estimated wires, and the extracted routes leave a few endpoints closer.
+# Each endpoint under the margin at the fast corner gets a delay cell in front of it, where its setup slack at the slow
+# corner can pay for the cell.
+read_spef -corner fast $::env(FAST_SPEF)
+set hold_margin 0.13
+set setup_reserve 1.0
+set delay_cell sky130_fd_sc_hd__dlygate4sd1_1
+set delayed 0
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set hold [get_property $path slack]
+  if {[get_cells -quiet -of_objects $pin] eq ""} {
+    puts [format "eco: hold %.3f ns at the port %s is left to sign-off" $hold [get_full_name $pin]]
+    continue
+  }
+  set name [get_full_name $pin]
+  set setup_paths [find_timing_paths -to $pin -path_delay max -corner slow]
+  set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : "Inf"}]
+  if {$setup < $setup_reserve} {
+    puts [format "eco: hold %.3f ns at %s is left, with %.3f ns of setup" $hold $name $setup]
+    continue
+  }
+  puts $edits "insert_buffer -buffer_cell $delay_cell -load_pins [list [list $name]] -buffer_name eco_hold_$delayed -net_name eco_hold_net_$delayed"
+  puts [format "eco: delay cell before %s, hold %.3f ns, setup %.3f ns" $name $hold $setup]
+  incr delayed
+}
+puts "eco: $delayed delay cells for hold"
 close $edits
