@@ -239,33 +239,27 @@ while {[llength $nets]} {
 puts "clock tree: $held cells held"
 
 # TRUNK RULE
-# The nets of the clk tree's top six buffer levels, counted from the pin buffer and above every clock gate, are routed at
-# double width and spacing on met3 and met4. Lower nets are short, and where they cross a channel crowded by SRAM pins
-# the router found no room for the wider rule and led them up to 1.8 mm round a macro on met1 and met2.
+# Every clock net above the leaf level is routed at double width and spacing, on met3 and met4 (global routing).
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
-set trunk_levels 6
 set trunk_nets 0
-set level_nets [list [[[$block findInst pin_clk] findITerm X] getNet]]
-for {set level 1} {$level <= $trunk_levels && [llength $level_nets]} {incr level} {
-  set next {}
-  foreach net $level_nets {
-    set leaf 0
-    foreach iterm [load_pins $net] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master getType] eq "BLOCK" || [string match *df* [$master getName]]} {
-        set leaf 1
-      } elseif {[string match sky130_fd_sc_hd__clkbuf_* [$master getName]]} {
-        lappend next [[[$iterm getInst] findITerm X] getNet]
-      }
-    }
-    if {!$leaf} {
-      assign_ndr -ndr clock_trunk -net [$net getName]
-      incr trunk_nets
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm getIoType] eq "INPUT" && ([$master getType] eq "BLOCK" || [string match *df* [$master getName]])} {
+      set leaf 1
+      break
     }
   }
-  set level_nets $next
+  if {!$leaf} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
 }
-puts "clock trunk: $trunk_nets nets in the top $trunk_levels levels"
+puts "clock trunk: $trunk_nets nets above the leaf level"
 
 # Port budgets count from the clock's mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1

@@ -98,4 +98,29 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_ma
   incr delayed
 }
 puts "eco: $delayed delay cells for hold"
+
+# FLOP SIZES
+# The repairs before routing left about 2,000 scan flops at the 2 and 4 sizes, and on the routed layout nearly all of
+# them have slack to spare after their output. Each one whose output paths keep at least 1.5 ns of setup at the slow
+# corner, into at most 0.04 pF, takes the 1 size of its function, which needs about 40% less power on every clock edge.
+set power_reserve 1.5
+set power_load 0.04
+set downsized 0
+foreach inst [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdf*tp_2 || ref_name =~ sky130_fd_sc_hd__sdf*tp_4"] {
+  set name [get_full_name $inst]
+  if {$name in $upsized || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+    continue
+  }
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  set paths [find_timing_paths -from $output -path_delay max -corner slow]
+  if {[llength $paths] && [get_property [lindex $paths 0] slack] < $power_reserve} {
+    continue
+  }
+  if {[[lindex [get_nets -of_objects $output] 0] capacitance [sta::cmd_corner] max] > $power_load * 1e-12} {
+    continue
+  }
+  puts $edits "replace_cell [list $name] [regsub {_[24]$} [get_property $inst ref_name] _1]"
+  incr downsized
+}
+puts "eco: $downsized flops take the 1 size"
 close $edits
