@@ -240,9 +240,9 @@ The power plan and the clock tree plan of release 1.2 (specification, sections "
      - Sign-off structure.
    * - G12
      - note
-     - In capture (scan_en 0, test_mode 1) every gate follows its functional enable from the scanned state, so a scanned SRAM select and write can write the SRAM at the capture edge, as in release 1.1, and no constraint file times capture.
-     - Stated in the specification's power section and in the integration notes for test. Capture timing is left to the chip's test constraints.
-     - None at block level.
+     - In capture (scan_en 0, test_mode 1) every gate follows its functional enable from the scanned state, so a scanned SRAM select and write can write the SRAM at the capture edge, as in release 1.1.
+     - Open. Stated in the specification's power section and in the integration notes for test. From release 1.3 the capture mode is timed (constraints/capture.sdc), but the patterns must still model the SRAM write.
+     - Sign-off times capture at every corner from release 1.3; no test covers the SRAM write.
    * - G13
      - note
      - Behind the register gates, the equalizer, SOVA and RS unit gates now save only the edges of the flops they drive directly, about 0.4 mW, against the cost of their copies.

@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. The release for the chip is 1.2, which keeps the outline, pin edges and keep-out of releases 1.0 and 1.1, moves most pins along their edges (below), and gates the clock at the register banks and the SRAM ports. Its routed netlist holds 49,530 placed standard cells (fill, decap and taps aside) and nine SRAM macros. It runs its core at 80 MHz and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
+iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. The release for the chip is 1.3, which keeps the RTL, outline, pin edges and keep-out of release 1.2, places every pin from a pin map that later releases keep, and puts a buffer beside every pin. Its routed netlist holds 49,350 placed standard cells (fill, decap and taps aside) and nine SRAM macros. It runs its core at 80 MHz and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
 
-Unless a figure names another source, it comes from release 1.2: ``make handoff`` on the working build whose whole sign-off run recorded the release figures (SIGNOFF PASS), whose layout the clean checkout of run 15 rebuilt byte for byte. The hand-off SPEF is sign-off's extraction of the same layout (the kit's calibre rules, maximum at ss_100C_1v60 and minimum at ff_n40C_1v95, with the kit's via resistances), and the hand-off sessions time each corner with the block's own constraints. Their worst setup slack at ss_100C_1v60 equals sign-off's (+0.854 against +0.855 ns). Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
+Unless a figure names another source, it comes from release 1.3: ``make handoff`` on the working build whose whole sign-off run recorded the release figures (SIGNOFF PASS, run 17), whose layout the clean checkout of run 17 rebuilt byte for byte. The hand-off SPEF is sign-off's extraction of the same layout (the kit's calibre rules, maximum at ss_100C_1v60 and minimum at ff_n40C_1v95, with the kit's via resistances), and the hand-off sessions time each corner with the block's own constraints. Their worst setup slack at ss_100C_1v60 equals sign-off's (+0.770 against +0.771 ns). Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
 
 Outline and pins
 ----------------
@@ -11,34 +11,34 @@ Outline and pins
 The macro is a 3,019.2 x 2,012.8 um rectangle with its origin at the lower left corner. It is meant to be placed unrotated (R0), so that the pin edges below match the chip's data flow. The core sits 10.12 um inside the west and east edges and 10.88 um inside the north and south edges.
 
 ======  =====  ====  ==============================  ===============================================
-Edge    Layer  Pins  Span                            Ports
+Edge    Layer  Pins  Span of pin centres             Ports
 ======  =====  ====  ==============================  ===============================================
-west    met3   60    y = 885.7 to 1,114.2 um         ``sample_*``, ``descriptor_*``
-east    met3   29    y = 853.1 to 929.2 um           ``byte_*``, ``status_*``
-north   met2   24    x = 20.5 to 2,997.6 um          ``clk``, ``rst_n``, ``ring_*``, ``scan_*``, ``test_mode``
+west    met3   60    y = 879.58 to 1,216.86 um       ``descriptor_*``, ``sample_*``
+east    met3   29    y = 800.02 to 968.66 um         ``byte_*``, ``status_*``
+north   met2   24    x = 1,468.55 to 1,756.97 um     ``clk``, ``rst_n``, ``scan_*``, ``test_mode``, ``ring_*``
 south   none   0
 ======  =====  ====  ==============================  ===============================================
 
-Every signal pin is a 0.8 x 0.3 um rectangle (met3) or a 0.14 x 0.485 um rectangle (met2) touching the outline. The GDS carries each pin shape on the pin datatype and again on the drawing datatype, so the top's wires join them in the deck.
+From release 1.3 the pins follow a pin map, which is part of the interface: later releases keep it. Each interface is one contiguous group on its edge, with its valid and ready pins first and its bus in bit order, at a pitch of 5.44 um on the west and east edges and 5.52 um on the north edge. The specification's floorplan section derives the groups' places and the pitch. Every pin centre lies on a routing track of its layer, and every signal pin is a 0.8 x 0.3 um rectangle (met3) or a 0.14 x 0.49 um rectangle (met2) touching the outline, with every edge on the 5 nm grid. The GDS carries each pin shape on the pin datatype and again on the drawing datatype, so the top's wires join them in the deck. Every pin's centre is listed at the end of these notes.
 
-Release 1.2 moves pins. Every pin keeps its edge, layer and shape, but the floorplan's pin placer orders the pins along each edge by the netlist, and the gated netlist of release 1.2 moved 105 of the 113 signal pins along their edges; only the eight ``scan_in`` pins kept their places. Pin centres, release 1.1 against release 1.2, from the two releases' abstracts:
+Release 1.3's abstract replaces release 1.2's. Every pin keeps its edge, layer and width, the met2 pins are 5 nm deeper, and every pin moves along its edge. Pin centres by group, from the two releases' routed layouts:
 
-======================  ==========================  ==========================
-Pins                    Release 1.1 (um)            Release 1.2 (um)
-======================  ==========================  ==========================
-``sample_*`` (26)       y = 1,176.7 to 1,266.5      y = 997.2 to 1,114.2
-``descriptor_*`` (34)   y = 972.7 to 1,209.4        y = 885.7 to 1,005.4
-``byte_*`` (11)         y = 929.2 to 1,005.4        y = 853.1 to 880.3
-``status_*`` (18)       y = 945.5 to 1,002.7        y = 883.0 to 929.2
-``ring_*`` (4)          x = 1,976.4 to 2,055.5      x = 1,943.3 to 1,998.5
-``scan_out*`` (8)       x = 690.2 to 1,139.2        x = 1,494.3 to 1,512.7
-``clk``                 x = 1,516.4                 x = 1,468.6
-``rst_n``               x = 1,981.9                 x = 1,389.4
-``scan_en``             x = 1,970.9                 x = 1,928.6
-``test_mode``           x = 1,987.4                 x = 1,385.8
-======================  ==========================  ==========================
+==============  ===========================  ===========================
+Group           Release 1.2 (um)             Release 1.3 (um)
+==============  ===========================  ===========================
+descriptor      y = 885.7 to 1,005.4         y = 879.6 to 1,059.1
+sample          y = 997.2 to 1,114.2         y = 1,080.9 to 1,216.9
+byte            y = 853.1 to 880.3           y = 800.0 to 854.4
+status          y = 883.0 to 929.2           y = 876.2 to 968.7
+clock           x = 1,389.4 to 1,468.6       x = 1,468.6 to 1,474.1
+scan            x = 20.5 to 2,997.6          x = 1,580.3 to 1,663.1
+test            x = 1,385.8 to 1,928.5       x = 1,685.2 to 1,690.7
+ring            x = 1,943.3 to 1,998.5       x = 1,740.4 to 1,757.0
+==============  ===========================  ===========================
 
-A floorplan that placed every pin where release 1.1 has it was tried on the release 1.2 netlist. Its detailed routing ended with 54 off-grid violations on the ``scan_in`` pins, whose shapes the pin list had placed half a grid step off, and an antenna violation, and it was not taken, so a top that used release 1.1's abstract must take the new one.
+In release 1.2 the west groups interleaved and the scan pins spread over the whole north edge. ``clk`` keeps its place.
+
+Each input pin drives exactly one cell, a buffer fixed within 20 um of the pin, and each output pin is driven by one. The clock pins drive a clkbuf_8, data inputs with one or two loads a buf_2, other inputs a buf_4, and every output is driven by a buf_4 (specification, "Pin buffers"). Measured on the routed layout of run 17, the farthest pin buffer stands 13.15 um from its pin, and the largest input pin capacitance in the timing views is 0.0056 pF at ss and 0.0055 pF at ff, on ``clk`` (release 1.2: 0.187 and 0.161 pF, ``sample_data[22]``, whose first buffer stood 1,045 um inside the edge).
 
 Keep-out
 --------
@@ -69,34 +69,34 @@ The block routes its signals on met1 to met4 and its grid on met1, met4 and met5
 Clocks
 ------
 
-``clk`` and ``ring_clk`` each have their own tree, and they are asynchronous to each other. The tree of ``clk`` also reaches all 18 SRAM clock pins, each through its port's clock gate, and holds them within 200 ps of the registers' mean arrival. The ``clk`` pin presents 0.033 pF at ss (0.008 pF of pins and 0.026 pF of wire to the tree's root) and 0.030 pF at ff. Insertion delays are late arrivals at the register clock pins, without the derates:
+``clk`` and ``ring_clk`` each have their own tree, and they are asynchronous to each other. Each clock pin drives a clkbuf_8 beside it, the root of its tree. The tree of ``clk`` also reaches all 18 SRAM clock pins, each through its port's clock gate, and holds them within 200 ps of the registers' mean arrival at ss. The ``clk`` pin presents 0.0056 pF at ss (0.0042 pF of the buffer's pin and 0.0014 pF of wire) and 0.0055 pF at ff, against 0.033 pF in release 1.2, whose tree root stood 150 um from the pin. Insertion delays are late arrivals at the register clock pins, without the derates:
 
 ==========  =============  =========  ==================  =========  ====================
 Clock       Corner         Registers  Insertion (ns)      Mean (ns)  SRAM pins from mean
 ==========  =============  =========  ==================  =========  ====================
-clk         ss_100C_1v60   8,836      3.873 to 4.310      4.081      -0.174 to +0.161 ns
-clk         ff_n40C_1v95   8,836      1.412 to 1.576      1.498      -0.049 to +0.051 ns
-ring_clk    ss_100C_1v60   168        1.301 to 1.361      1.309
-ring_clk    ff_n40C_1v95   168        0.495 to 0.512      0.498
+clk         ss_100C_1v60   8,836      4.050 to 5.157      4.220      -0.117 to +0.191 ns
+clk         ff_n40C_1v95   8,836      1.469 to 1.817      1.543      -0.036 to +0.084 ns
+ring_clk    ss_100C_1v60   168        1.336 to 1.358      1.345
+ring_clk    ff_n40C_1v95   168        0.500 to 0.514      0.510
 ==========  =============  =========  ==================  =========  ====================
 
-Register skew is therefore 0.437 ns on ``clk`` and 0.060 ns on ``ring_clk`` at the slow corner, and 0.164 ns and 0.017 ns at the fast corner. With the derates, as the clock report and sign-off read them, the latest ``clk`` sink arrives at 4.72 ns at ss and 1.72 ns at ff (release 1.1: 5.82 and 2.12 ns). The spread is inside the block, and the port registers stand within 0.21 ns of the mean (sign-off's port skew). The Liberty views carry the same arrivals as their min and max clock tree paths, so the top can balance its own registers against them.
+Register skew is therefore 1.107 ns on ``clk`` and 0.022 ns on ``ring_clk`` at the slow corner, and 0.348 ns and 0.014 ns at the fast corner. About 1% of the ``clk`` registers arrive late, behind a few clock nets that the router led round EQ, and the rest lie within about 0.4 ns at ss (run record 16). With the derates, as the clock report and sign-off read them, the latest ``clk`` sink arrives at 5.47 ns at ss and 1.93 ns at ff (release 1.2: 4.72 and 1.72 ns). The spread is inside the block, and the port registers stand within 0.16 ns of the mean (sign-off's port skew). The Liberty views carry the same arrivals as their min and max clock tree paths, so the top can balance its own registers against them.
 
 Port timing
 -----------
 
-Every port budget is counted from the block's mean register clock arrival, not from the clock port. The hand-off SDC fixes this by a reference pin on the register nearest the mean at both corners. A top that times the block against its own clock must therefore give the neighbouring registers about the block's insertion delay (4.08 ns slow, 1.50 ns fast), or the budgets below move by the difference.
+Every port budget is counted from the block's mean register clock arrival, not from the clock port. The hand-off SDC fixes this by a reference pin on the register nearest the mean at both corners. A top that times the block against its own clock must therefore give the neighbouring registers about the block's insertion delay (4.22 ns slow, 1.54 ns fast), or the budgets below move by the difference.
 
 =============  ================================  ======  =======  ================  ==============
 Interface      Ports                             Input   Output   Setup, ss (ns)    Hold, ff (ns)
 =============  ================================  ======  =======  ================  ==============
-demodulator    ``sample_*``, ``descriptor_*``    5.0     5.0      1.174 / 4.090     0.143 / 0.379
-MAC            ``byte_*``, ``status_*``          5.6     5.6      1.589 / 3.314     0.275 / 0.447
-register ring  ``ring_in``, ``ring_out``         20.0    20.0     28.418 / 26.451   0.175 / 0.714
-scan           ``scan_in``, ``scan_out``         5.0     5.6      2.661 / 2.099     0.252 / 0.344
+demodulator    ``sample_*``, ``descriptor_*``    5.0     5.0      1.347 / 4.224     0.263 / 0.349
+MAC            ``byte_*``, ``status_*``          5.6     5.6      1.529 / 2.275     0.396 / 0.394
+register ring  ``ring_in``, ``ring_out``         20.0    20.0     28.397 / 27.703   0.176 / 0.376
+scan           ``scan_in``, ``scan_out``         5.0     5.6      2.995 / 2.897     0.167 / 0.289
 =============  ================================  ======  =======  ================  ==============
 
-Input and output budgets are the external delays in ns that the block allows, min delays are 0, and slack is given as input / output in functional mode. The register ring budget is on ``ring_clk`` (50 ns), and chain 7's scan ports are on ``ring_clk`` with 5.0 and 5.6 ns. Every ready and valid output leaves a register, and ``byte_ready`` and ``status_ready`` reach the load enables of the output registers directly, so the MAC's ready inputs are not registered inside the block. From release 1.2 several inputs (``descriptor_valid``, ``sample_valid``, ``status_ready`` among them) also reach the enables of register clock gates, whose clock runs ahead of the registers' mean, so the demodulator's input slack fell from 2.372 to 1.174 ns; the timing views carry these as setup arcs of the inputs. Outputs are timed into 0.02 pF on the MAC side and 0.01 pF elsewhere, and inputs are driven by a sky130_fd_sc_hd__buf_4. Some port buffers stand a few hundred um inside the edge, so an input pin can present up to 0.187 pF (``sample_data[22]``; 0.139 pF in release 1.1); the timing views give each pin's capacitance.
+Input and output budgets are the external delays in ns that the block allows, min delays are 0, and slack is given as input / output in functional mode. The register ring budget is on ``ring_clk`` (50 ns), and chain 7's scan ports are on ``ring_clk`` with 5.0 and 5.6 ns. Every ready and valid output leaves a register, and ``byte_ready`` and ``status_ready`` reach the load enables of the output registers directly, so the MAC's ready inputs are not registered inside the block. From release 1.2 several inputs (``descriptor_valid``, ``sample_valid``, ``status_ready`` among them) also reach the enables of register clock gates, whose clock runs ahead of the registers' mean, so the demodulator's input slack fell from 2.372 to 1.174 ns in release 1.2 (1.347 ns in release 1.3); the timing views carry these as setup arcs of the inputs. The outputs now leave from buffers at the east edge, so the MAC's output slack fell from 3.314 to 2.275 ns, the wire to the output stage now lying inside the block. Outputs are timed into 0.02 pF on the MAC side and 0.01 pF elsewhere, and inputs are driven by a sky130_fd_sc_hd__buf_4. Every input pin presents its buffer and at most 20 um of wire, 0.0056 pF or less; the timing views give each pin's capacitance.
 
 The resets ``rst_n`` and ``ring_rst_n`` have no budget. They are bounded to 12.5 ns by a maximum delay and enter through reset synchronizers, so the top may drive them from any clock or none. The reset sequence, and what a reset of one domain alone does, are in the interface note (section "Resets"). Both clocks must run while their reset is asserted.
 
@@ -113,16 +113,33 @@ Chain    Clock     Flops
 7        ring_clk  168
 =======  ========  =========================
 
-``scan_en`` selects shift, and ``test_mode`` bypasses both reset synchronizers with their reset pins, so the tester controls the resets directly. The block's internal clock gates take ``scan_en`` as their test enable and are open during shift.
+``scan_en`` selects shift, and ``test_mode`` bypasses both reset synchronizers with their reset pins, so the tester controls the resets directly. Besides the functional mode the block is timed in two test modes:
 
-======  ==============================  ========  ==========  ====================================
-Mode    Case analysis                   clk       ring_clk    Port budgets
-======  ==============================  ========  ==========  ====================================
-func    scan_en = 0, test_mode = 0      12.5 ns   50 ns       as in the port table
-shift   scan_en = 1, test_mode = 1      40 ns     40 ns       10 ns in and out on every port
-======  ==============================  ========  ==========  ====================================
+=======  ==============================  ========  ==========  ====================================
+Mode     Case analysis                   clk       ring_clk    Port budgets
+=======  ==============================  ========  ==========  ====================================
+func     scan_en = 0, test_mode = 0      12.5 ns   50 ns       as in the port table
+shift    scan_en = 1, test_mode = 1      40 ns     40 ns       10 ns in and out on every port
+capture  scan_en = 0, test_mode = 1      40 ns     40 ns       10 ns in and out on every port
+=======  ==============================  ========  ==========  ====================================
 
-In shift mode the worst setup slack was 4.227 ns (ss) and the worst hold slack 0.122 ns (ff) in the same run. Every unit and register clock gate takes ``scan_en`` as its test enable and is open in shift. The SRAM port gates have their test enable tied low, so in shift a port is clocked exactly when its scrambled select is high, as an ungated port would be, and the SRAM contents are not kept over shift. In capture every gate follows its functional enable from the scanned state, so the tester's patterns must model the gates and a scanned SRAM select and write can write the SRAM; no constraint file of the block times capture.
+In shift every unit and register clock gate takes ``scan_en`` as its test enable and is open. The SRAM port gates have their test enable tied low, so in shift a port is clocked exactly when its scrambled select is high, as an ungated port would be, and the SRAM contents are not kept over shift.
+
+In capture every gate follows its functional enable from the scanned state, so the tester's patterns must model the gates. The enables are timed as clock gating checks at the gates' latches, as in the functional mode. A scanned SRAM select and write can still write the SRAM at the capture edge (design review G12, which stays open).
+
+Both test modes hold ``test_mode`` at 1, so each reset pin reaches the clears of its domain through the bypass. The delay from the pin is bounded to 12.5 ns, but removal is not timed from it, so the tester must hold ``rst_n`` and ``ring_rst_n`` steady around every shift and capture edge. Sign-off's crossing search finds these paths in capture and takes them on their listed reason. The paths between ``clk`` and ``ring_clk`` are bounded to 12.5 ns with no hold check in every mode, so a capture that pulses both clocks must mask the first synchronizer stages and the registers that they qualify, or pulse one clock at a time. This follows from the constraints and was not tried with patterns.
+
+We timed the three modes at every corner in the sign-off run of release 1.3. Worst slack in ns (run record 16 gives release 1.2's beside them):
+
+=======  ========  ========  ========  ========  ========  ========
+Mode     Setup ss  Setup tt  Setup ff  Hold ss   Hold tt   Hold ff
+=======  ========  ========  ========  ========  ========  ========
+func     0.771     3.878     4.907     0.395     0.216     0.139
+shift    4.294     8.469     10.129    0.395     0.216     0.139
+capture  4.294     8.469     10.129    0.395     0.216     0.139
+=======  ========  ========  ========  ========  ========  ========
+
+Capture and shift give the same figures at every corner. The timer checks both the functional and the scan data pin of every scan flop whatever ``scan_en`` holds, and it times the gate enables in both modes, so the two modes time the same paths. Sign-off's crossing search takes capture's 7,717 paths from the reset pins through the bypass on their listed reason; shift is not searched, because it only shifts the chains.
 
 Hand-off files
 --------------
@@ -142,10 +159,11 @@ File                                        Contents
 ``iliamna_fec.ff_n40C_1v95.spef``           parasitics with the kit's minimum calibre rules, as sign-off extracts them
 ``iliamna_fec.func.sdc``                    functional mode constraints, self-contained
 ``iliamna_fec.shift.sdc``                   scan shift constraints, self-contained
+``iliamna_fec.capture.sdc``                 scan capture constraints, self-contained
 ``ihp/iliamna_fec.v``                       IHP SG13G2 reference netlist (synthesis only, see the port note)
 ==========================================  ==================================================================
 
-Each SDC is written from the project's constraints with the clock trees built and both corners loaded, so the port budgets stand as numbers against a reference pin and need none of the project's scripts. Each timing view is written in a session with only its own corner loaded, because with both loaded the fast view would take the slow clock-to-output and hide hold misses at the top. Each view is written from the functional SDC with its ``set_driving_cell`` lines removed, because a driver on the clock port would be counted into every arc. The views leave out the exceptions that end on a clock (the bounds between ``clk`` and ``ring_clk``, and their hold exceptions), so they are pessimistic on those crossings. The shift mode has no view, and its timing must be taken from the netlist, the SPEF and the shift SDC.
+Each SDC is written from the project's constraints with the clock trees built and both corners loaded, so the port budgets stand as numbers against a reference pin and need none of the project's scripts. Each timing view is written in a session with only its own corner loaded, because with both loaded the fast view would take the slow clock-to-output and hide hold misses at the top. Each view is written from the functional SDC with its ``set_driving_cell`` lines removed, because a driver on the clock port would be counted into every arc. The views leave out the exceptions that end on a clock (the bounds between ``clk`` and ``ring_clk``, and their hold exceptions), so they are pessimistic on those crossings. The shift and capture modes have no view, and their timing must be taken from the netlist, the SPEF and their own SDC. The capture SDC differs from the shift SDC only in the case value of ``scan_en``.
 
 The session logs in ``build/handoff/work/`` give each corner's slack and the clock and port figures above. The flow scripts are ``flow/handoff_layout.tcl``, ``flow/handoff_sdc.tcl`` and ``flow/handoff_liberty.tcl``. The SPEF files are copies of the closure report's extraction (``flow/extract.tcl``), which is sign-off's, with the date line left empty, so that, as for the GDS, a rebuild gives the same checksum.
 
@@ -172,7 +190,7 @@ The check compares the following:
 Results
 ~~~~~~~
 
-On the release build of release 1.2 the check passed. Differences are view minus flat, in ns.
+On the working build of release 1.3 the check passed. Differences are view minus flat, in ns.
 
 =======================  ====================================================================  ======
 Item                     Result                                                                Status
@@ -180,17 +198,17 @@ Item                     Result                                                 
 signal pins              113 as in the DEF (west 60, east 29, north 24, south 0)               pass
 supply pins              ``VDD`` and ``VSS``, 73 met5 shapes each, as in the DEF               pass
 outline and obstruction  3,019.2 x 2,012.8 um, an L on 8 layers, keep-out open                 pass
-netlist                  49,539 instances and 191,263 connections equal                        pass
-SPEF, ss_100C_1v60       50,998 nets, total C 747.085 pF and R 7,166.9 kohm, every net equal   pass
-SPEF, ff_n40C_1v95       50,998 nets, total C 605.706 pF and R 5,331.5 kohm, every net equal   pass
-Liberty, ss_100C_1v60    200 figures; outputs within -0.013 (``scan_out[5]`` setup)            pass
-Liberty, ff_n40C_1v95    200 figures; outputs within -0.003 (``status_valid`` setup)           pass
+netlist                  49,350 instances and 190,931 connections equal                        pass
+SPEF, ss_100C_1v60       50,849 nets, total C 741.099 pF and R 7,111.8 kohm, every net equal   pass
+SPEF, ff_n40C_1v95       50,849 nets, total C 600.501 pF and R 5,289.6 kohm, every net equal   pass
+Liberty, ss_100C_1v60    199 figures; outputs within -0.013 (``byte_data[6]`` setup)           pass
+Liberty, ff_n40C_1v95    198 figures; outputs within -0.003 (``byte_data[6]`` setup)           pass
 fast view                38 outputs, every ff arc below the ss arc                             pass
 =======================  ====================================================================  ======
 
-The largest difference on an output is 13 ps, with the view the more pessimistic, and no input reads above its flat bound by more than 50 ps. That is acceptable because 50 ps is the hold uncertainty that every block path carries, so a top timed from the views cannot pass a hold miss that flat timing would see by more than that margin. Inputs can read well below their bound (down to -0.803 ns on the setup of ``descriptor_data[31]`` at ss), and 34 input figures are not decided. Such a figure is either a pessimistic view or a port whose worst path ends where the reports kept another input's path, and the check cannot tell which. ``rst_n`` and ``ring_rst_n`` have arcs but no budget, and are not compared.
+The largest difference on an output is 13 ps, with the view the more pessimistic, and no input reads above its flat bound by more than 50 ps. That is acceptable because 50 ps is the hold uncertainty that every block path carries, so a top timed from the views cannot pass a hold miss that flat timing would see by more than that margin. Inputs can read well below their bound (down to -1.335 ns on the setup of ``descriptor_data[30]`` at ss), and 39 input figures are not decided. Such a figure is either a pessimistic view or a port whose worst path ends where the reports kept another input's path, and the check cannot tell which. ``rst_n`` and ``ring_rst_n`` have arcs but no budget, and are not compared.
 
-Release 1.1's views (run 13) and release 1.0's (run 11) passed the same check. The same check on the layout of run 10 failed on one item, the hold of ``scan_in[5]`` at ss_100C_1v60, which the view read 98 ps above flat timing. That input had no buffer at its pin and drove 0.174 pF of wire, which the view lumps into the pin's capacitance. The scan inputs get buffers at their pins since commit 802a4c3. The timing repair later replaced five of the eight with its own buffers, further inside. ``make handoff-check-damaged`` failed the check as required, naming ``ring_in`` and the missing arc of ``byte_valid``.
+Release 1.2's views (run 15), release 1.1's (run 13) and release 1.0's (run 11) passed the same check. The same check on the layout of run 10 failed on one item, the hold of ``scan_in[5]`` at ss_100C_1v60, which the view read 98 ps above flat timing. That input had no buffer at its pin and drove 0.174 pF of wire, which the view lumps into the pin's capacitance. The scan inputs got buffers at their pins in commit 802a4c3, which the timing repair of later releases could replace. From release 1.3 every pin's buffer is fixed beside it and held. ``make handoff-check-damaged`` failed the check as required, naming ``ring_in`` and the missing arc of ``byte_valid``.
 
 Metal fill
 ----------
@@ -204,7 +222,7 @@ The kit's density deck bounds each layer from above only. It takes the clear are
 
 The deck has no minimum density and no sliding window, so no deck of the kit checks on the block the minimum density that the chip's fill is there to reach.
 
-The sign-off configuration runs the density deck with the main deck (``density = true``), so it ran on the GDS that is handed off, in the whole run that recorded the release 1.2 figures:
+The sign-off configuration runs the density deck with the main deck (``density = true``), so it ran on the GDS that is handed off, with 0 markers in the whole run that recorded the release 1.3 figures. The clear areas below are those of release 1.2's GDS (run 15); release 1.3's were not tabulated:
 
 =====  ==========  ==========  =======
 Layer  Clear area  Limit       Markers
@@ -218,3 +236,10 @@ met5   88.6%       24% clear   0
 =====  ==========  ==========  =======
 
 The inside of the SRAMs is a black box to the main deck but is counted in the densities.
+
+Pin centres
+-----------
+
+The table below is written from the pin map by ``make pin-map``, and CI compares it with the plan.
+
+.. include:: pin_map.rst

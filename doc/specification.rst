@@ -190,12 +190,15 @@ The equalizer, the SOVA, the RS decoder and the re-estimator each have one ``clo
 
 The busy flags are registers on the free clock in the top, and ``pass_start`` opens the gates for the edge that takes it. Like the other CONTROL fields, gate_enable is copied only while no block decodes. The equalizer, the SOVA and the RS decoder have two clock inputs: ``clk`` for their memory wrappers, so SRAM clock pins and capture registers are never behind a unit gate, and ``gated_clk`` for their other registers. From release 1.2 each SRAM port's clock is gated by its own select inside the wrapper, and register banks get gates of their own at synthesis (section "Power"). Release 1.1's sign-off power run showed the SRAMs' Liberty charging every clock edge while the ports were idle in 65% of the cycles, which is why the rule that SRAM clock pins are never gated was dropped. Every register behind a unit gate resets asynchronously from ``logic_rst_n``, so a closed gate never holds off its reset. Port registers that reset synchronously from ``port_rst_n`` may stand behind a register gate, whose enable then includes the reset. EQ's port 0 request registers also stay on ``clk``, because descriptor and re-estimator writes arrive while the equalizer is idle. The frame store has no gate, because it takes samples and descriptors whenever they are offered.
 
-====== ============================== ========= ==========
-Mode   Case analysis                  clk       ring_clk
-====== ============================== ========= ==========
-func   scan_en = 0, test_mode = 0     12.5 ns   50 ns
-shift  scan_en = 1, test_mode = 1     40 ns     40 ns
-====== ============================== ========= ==========
+======= ============================== ========= ==========
+Mode    Case analysis                  clk       ring_clk
+======= ============================== ========= ==========
+func    scan_en = 0, test_mode = 0     12.5 ns   50 ns
+shift   scan_en = 1, test_mode = 1     40 ns     40 ns
+capture scan_en = 0, test_mode = 1     40 ns     40 ns
+======= ============================== ========= ==========
+
+Both test modes put every port under a 10 ns budget. Capture runs at the shift clock, so every clock gate follows its functional enable from the scanned state and each reset pin reaches the clears of its domain through the bypass.
 
 Scan is full: every flop becomes a scan flop after the floorplan. Eight chains are stitched by placement. Chains 0 to 6 hold ``clk`` flops and chain 7 holds the ring domain, so no chain crosses clocks, and no chain ends on the first stage of a synchronizer. In test mode each reset synchronizer is bypassed by its reset pin.
 
@@ -229,7 +232,7 @@ The die is a 3:2 rectangle sized for 45% utilization of the core less the keep-o
 - The SOVA sits away from the fuse-bank corner. RSBUF sits above the keep-out, with the output stage on the east edge above it.
 - Macros are never rotated, so their met4 pins stay on horizontal edges. Channels are at least 60 um wide, with soft placement blockages in channels under 100 um.
 - The keep-out is a placement and routing blockage on every layer, 300 x 300 um at the south-east corner of the die, for the AFE trim fuse bank.
-- Pins: ``sample_*`` and ``descriptor_*`` on the west edge, ``byte_*`` and ``status_*`` on the east edge, the ring, clocks, resets and scan pins on the north edge.
+- Pins: ``sample_*`` and ``descriptor_*`` on the west edge, ``byte_*`` and ``status_*`` on the east edge, the ring, clocks, resets and scan pins on the north edge, each pin at the place that the pin map below gives it.
 
 Outline
 ~~~~~~~
@@ -251,6 +254,53 @@ planned utilization            44.94%
 ============================== =========================
 
 Rows are whole, so the planned utilization lands just under 45%. The floorplan script keeps these 732 rows from now on and reports the utilization that later netlists give.
+
+Pin map
+~~~~~~~
+
+From release 1.3 the pin map is part of the interface, and later releases keep it. flow/pins.toml holds it as groups, and the floorplan places every pin from it with ``place_pin``. Each interface is one contiguous group on its edge. Within a group the valid and ready pins come first and the bus follows in bit order from bit 0 (the byte group has ``byte_last`` between them), and the scan group lists ``scan_in`` then ``scan_out``.
+
+Every pin centre lies on a routing track of its layer, and every edge of its shape on the 5 nm grid, so the router sees no pin off its grid:
+
+- West and east pins are on met3, whose horizontal tracks lie at 0.34 + 0.68 k um. A pin is 0.30 um wide (the layer's minimum) and 0.80 um deep, which gives met3's minimum area of 0.24 um2.
+- North pins are on met2, whose vertical tracks lie at 0.23 + 0.46 k um. A pin is 0.14 um wide and 0.49 um deep (0.0686 um2 against a minimum of 0.0676 um2). An odd depth such as 0.485 um puts one edge half a grid step off, which the router reported as 54 off-grid violations in a trial of release 1.2.
+
+The pitch is 8 met3 tracks (5.44 um) on the west and east edges and 12 met2 tracks (5.52 um) on the north edge. A pin then has two cell rows (or 12 sites) to itself, so its buffer and its port register can stand in their own row beside it, and the top has at least 7 free tracks between neighbouring pins to bring its wires and vias in. The groups sit beside the logic that they feed or leave:
+
+- West. The only stretch of the west edge with logic beside it is the centre band between FS0 (top edge at y = 780.5 um) and FS2 (bottom edge at 1,316.2 um), where the input skid buffers, the sample writer and the descriptor parser lie. The two groups, with four pitches between them, are centred on the band's midline at 1,048.3 um. The descriptor parser and block control lie on the band's south side, so the descriptors come first.
+- East. The output stage stands at the east edge above RSBUF (top edge at 759.8 um), fed by the RS decoder's output. The byte group starts 40 um above RSBUF and the status group follows.
+- North. ``clk`` stays at x = 1,468.55 um, where releases 1.0 to 1.2 had it, so that the top's clock root does not move. Run record 16 gives the trees of two other places. The scan, test and ring groups lie east of it, over the column between FS3 and DIFF0 (x = 1,436 to 1,989 um), which has no macro between the north edge and EQ.
+
+============ ===== ===== ============= ============ ======= =====
+Group        Edge  Layer First centre  Last centre  Pitch   Pins
+============ ===== ===== ============= ============ ======= =====
+descriptor   west  met3  y = 879.58    y = 1,059.10 5.44    34
+sample       west  met3  y = 1,080.86  y = 1,216.86 5.44    26
+byte         east  met3  y = 800.02    y = 854.42   5.44    11
+status       east  met3  y = 876.18    y = 968.66   5.44    18
+clock        north met2  x = 1,468.55  x = 1,474.07 5.52    2
+scan         north met2  x = 1,580.33  x = 1,663.13 5.52    16
+test         north met2  x = 1,685.21  x = 1,690.73 5.52    2
+ring         north met2  x = 1,740.41  x = 1,756.97 5.52    4
+============ ===== ===== ============= ============ ======= =====
+
+Centres are in um from the die's lower left corner. West pins have x = 0.4, east pins x = 3,018.8 and north pins y = 2,012.555. The integration notes list every pin's centre, written from the plan by flow/pins.py. The floorplan check holds every pin to the plan, in CI on the placed layout and in ``make checks`` on the routed one.
+
+Pin buffers
+~~~~~~~~~~~
+
+Every input pin, clocks, resets and scan included, drives exactly one cell, a buffer, and every output pin is driven by one. The floorplan places each buffer on the free site nearest its pin, in the rows beside it and within 20 um of it (from the pin's centre to the cell's centre, along x and y), fixes it before global placement and holds it with the pin's net, so no repair, clock tree step or ECO resizes, moves or bypasses it. An input pin may present 10 fF to the chip, and up to 20 um of met2 or met3 with its vias adds 2 to 3 fF, so the buffer's input may take about 7 fF. The size follows from the load:
+
+================================================ ========================== ===========
+Pin                                              Buffer                     Input (ss)
+================================================ ========================== ===========
+``clk``, ``ring_clk``                            clkbuf_8, the tree's root  3.9 fF
+input with one or two loads                      buf_2                      1.7 fF
+input with more loads, and the scan inputs       buf_4                      2.4 fF
+output                                           buf_4                      2.4 fF
+================================================ ========================== ===========
+
+A buf_2 drives the port register and skid buffer beside the pin. The ready inputs, the resets, ``scan_en``, ``test_mode`` and the scan inputs, whose chains are stitched after placement, reach further, and the repair buffers their runs beyond the buf_4 as before. An output's buf_4 drives the specification's 10 fF load and over a millimetre of the top's wire within its 0.35 pF limit, in about 0.15 ns at ss. A clkbuf_16 at the clock pins would leave under 1 fF for the wire.
 
 Power
 -----
@@ -328,7 +378,7 @@ Signals route on met1 to met4. The grid is met1 rails, met4 vertical straps and 
 Clock tree
 ----------
 
-The ``clk`` pin is on the north edge near the middle of the die. Its network has three kinds of gates, all sky130_fd_sc_hd__sdlclkp_4 as synthesized:
+The ``clk`` pin is on the north edge near the middle of the die, and drives only its pin buffer, a clkbuf_8 fixed beside it, which is the root of the tree. Its network has three kinds of gates, all sky130_fd_sc_hd__sdlclkp_4 as synthesized:
 
 ============== ===== ================================================ ===============
 Gate           Count Drives                                           Test enable
@@ -342,22 +392,24 @@ The tree is built in the clock tree stage, after detailed placement, in this ord
 
 1. Every register and SRAM port gate moves to the centroid of the clock pins it drives, clear of the macros. A register gate whose flops lie more than 150 um apart, often on two sides of a macro, is copied once for each compact group of them, with the same enable and test enable, and each copy goes to its group's centroid.
 2. A unit gate drives up to 900 loads spread over its unit, so it is copied once for every cluster of about 30 of its loads, each copy at its cluster's centroid.
-3. The tree builder builds the whole network from the pin in one run, with clkbuf_4, clkbuf_8 and clkbuf_16 and a clkbuf_16 at the root, and a skew bound of 100 ps. It takes the delay behind each gate into account, so branches behind gates and free branches are balanced against each other.
+3. The tree builder builds the whole network from the pin buffer's output in one run, with clkbuf_4, clkbuf_8 and clkbuf_16 and a clkbuf_16 as its first buffer, and a skew bound of 100 ps. It takes the delay behind each gate into account, so branches behind gates and free branches are balanced against each other.
 4. Every buffer and gate of the tree, found from the pin, is held against the timing repairs that follow, so the tree keeps the sizes it was balanced with.
-5. Every clock net above the leaf level gets a non-default rule of double width and spacing on met3 and met4.
+5. Every clock net above the leaf level gets a non-default rule of double width and spacing on met3 and met4. Limiting the rule to the top six levels was tried for release 1.3 (run record 16): it lowered the routed skew but raised the power by 0.9 mW, over the goal.
 
 The equivalence checks prove gates and their copies as enables. The clock cells are clkbuf_4, clkbuf_8, clkbuf_16 and sdlclkp_4 (the timing repairs may size the gates of other nets). The transition limit at a clock sink is sign-off's 150 ps at the typical corner, and the tree aims at 0.25 ns at ss. ``ring_clk`` has its own small tree, and ``scan_en`` a buffer tree.
 
 The targets are measured by ``make clock-report`` on sign-off's extraction, over every ``clk`` register clock pin and every SRAM clock pin, gated or not. We expected the insertion near 4 ns from the tree builder's own estimate, above the target, and the skew within the targets once the gated nets no longer reach around macros:
 
-====================================================== =========== ===========
-Figure                                                 Target      Release 1.1
-====================================================== =========== ===========
-insertion, latest arrival at ss                        3.5 ns      5.82 ns
-skew, latest less earliest arrival, at ss              0.20 ns     0.87 ns
-skew at ff                                             0.10 ns     0.32 ns
-SRAM clock pin against the registers' mean arrival     0.2 ns      0.16 ns
-largest clock transition at a sink, at ss              0.25 ns     0.24 ns
-====================================================== =========== ===========
+====================================================== =========== =========== =========== ===========
+Figure                                                 Target      Release 1.1 Release 1.2 Release 1.3
+====================================================== =========== =========== =========== ===========
+insertion, latest arrival at ss                        3.5 ns      5.82 ns     4.72 ns     5.47 ns
+skew, latest less earliest arrival, at ss              0.20 ns     0.87 ns     0.46 ns     1.16 ns
+skew at ff                                             0.10 ns     0.32 ns     0.17 ns     0.37 ns
+SRAM clock pin against the registers' mean arrival     0.2 ns      0.16 ns     0.18 ns     0.20 ns
+largest clock transition at a sink, at ss              0.25 ns     0.24 ns     0.23 ns     0.22 ns
+====================================================== =========== =========== =========== ===========
+
+Releases 1.2 and 1.3 are measured on their release layouts (runs 15 and 17). Release 1.3 must also give a tree no worse than release 1.2's, and misses that too: about 1% of its sinks stand behind a few clock nets that the router leads round EQ (run record 16).
 
 The plan's first form had a trunk of planned buffers: a clkbuf_16 at the pin, then a hub and four to eight taps at the centroids of the pin's loads, placed clear of the macros, with the tree builder working below the taps. The tree builder balances only within the nets it is given, so branches below different taps and behind gates were not balanced against each other (1.9 to 4.9 ns of skew on placement estimates). A trunk of our own down to the gates, with delay cells in front of each leaf driver to balance it, reached 0.25 ns of skew on placement estimates but put the latest arrival near 5 ns, because every level of our clustering added a stage, and a clkbuf_16 stage takes 0.3 to 0.45 ns at ss with the wire it drives on a die of this size. The figures of every attempt are in run record 14, and the targets that the release misses are listed in signoff/pending and the README.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release records are ``release_1.0.rst``, ``release_1.1.rst`` and ``release_1.2.rst``.
+One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release records are ``release_1.0.rst``, ``release_1.1.rst``, ``release_1.2.rst`` and ``release_1.3.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +176,23 @@ One row per run that reached a stage worth recording. Slack is in ns at the slow
      - 0
      - 6.08
      - `15_release_1.2_signoff.rst`
+   * - 16
+     - release 1.3 boundary: pin map and pin buffers, clock pin places, trunk rules, hold and flop edits in the ECO round, second placement
+     - routed and extracted, closure reports; sign-off's power check on three layouts; one whole run (SIGNOFF FAIL on the power goal, 90.10 mW)
+     - 0.770
+     - 0
+     - 0.139
+     - 0
+     - 0
+     - 6.08
+     - `16_boundary.rst`
+   * - 17
+     - release 1.3: whole run with --record on the working build of 9161a42, then clean checkout of the release commit
+     - SIGNOFF PASS, 29 checks, recorded (54 min); make signoff --release on the clean checkout
+     - 0.771 (sign-off)
+     - 0
+     - 0.139 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `17_release_1.3_signoff.rst`
