@@ -80,7 +80,7 @@ ring_clk    ss_100C_1v60   168        1.336 to 1.358      1.345
 ring_clk    ff_n40C_1v95   168        0.500 to 0.514      0.510
 ==========  =============  =========  ==================  =========  ====================
 
-Register skew is therefore 1.107 ns on ``clk`` and 0.022 ns on ``ring_clk`` at the slow corner, and 0.348 ns and 0.014 ns at the fast corner. About 1% of the ``clk`` registers arrive late, behind a few clock nets that the router led round EQ, and the rest lie within about 0.4 ns at ss (run record 16). With the derates, as the clock report and sign-off read them, the latest ``clk`` sink arrives at 5.47 ns at ss and 1.93 ns at ff (release 1.2: 4.72 and 1.72 ns). The spread is inside the block, and the port registers stand within 0.16 ns of the mean (sign-off's port skew). The Liberty views carry the same arrivals as their min and max clock tree paths, so the top can balance its own registers against them.
+Register skew is therefore 1.107 ns on ``clk`` and 0.022 ns on ``ring_clk`` at the slow corner, and 0.348 ns and 0.014 ns at the fast corner. 13 of the ``clk`` registers arrive up to 0.83 ns late, behind one clock net that the router led 1.6 mm round EQ, and the other 8,823 arrive within 0.28 ns of each other at ss (run record 16). With the derates, as the clock report and sign-off read them, the latest ``clk`` sink arrives at 5.47 ns at ss and 1.93 ns at ff (release 1.2: 4.72 and 1.72 ns). The spread is inside the block, and the port registers stand within 0.16 ns of the mean (sign-off's port skew). The Liberty views carry the same arrivals as their min and max clock tree paths, so the top can balance its own registers against them.
 
 Port timing
 -----------

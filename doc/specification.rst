@@ -410,6 +410,6 @@ SRAM clock pin against the registers' mean arrival     0.2 ns      0.16 ns     0
 largest clock transition at a sink, at ss              0.25 ns     0.24 ns     0.23 ns     0.22 ns
 ====================================================== =========== =========== =========== ===========
 
-Releases 1.2 and 1.3 are measured on their release layouts (runs 15 and 17). Release 1.3 must also give a tree no worse than release 1.2's, and misses that too: about 1% of its sinks stand behind a few clock nets that the router leads round EQ (run record 16).
+Releases 1.2 and 1.3 are measured on their release layouts (runs 15 and 17). Release 1.3 must also give a tree no worse than release 1.2's, and misses that too: 13 of its registers stand behind one clock net that the router leads 1.6 mm round EQ, and the others arrive within 0.28 ns of each other at ss (run record 16).
 
 The plan's first form had a trunk of planned buffers: a clkbuf_16 at the pin, then a hub and four to eight taps at the centroids of the pin's loads, placed clear of the macros, with the tree builder working below the taps. The tree builder balances only within the nets it is given, so branches below different taps and behind gates were not balanced against each other (1.9 to 4.9 ns of skew on placement estimates). A trunk of our own down to the gates, with delay cells in front of each leaf driver to balance it, reached 0.25 ns of skew on placement estimates but put the latest arrival near 5 ns, because every level of our clustering added a stage, and a clkbuf_16 stage takes 0.3 to 0.45 ns at ss with the wire it drives on a die of this size. The figures of every attempt are in run record 14, and the targets that the release misses are listed in signoff/pending and the README.
