@@ -21,11 +21,13 @@ SRAM_LEFS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
 SRAM_GDS := $(foreach sram,$(SRAMS),$(SKY130)/sky130_sram_macros/gds/$(sram).gds)
 SRAM_MODELS := $(foreach sram,$(SRAMS),$(SKY130)/sky130_sram_macros/verilog/$(sram).v)
 SDC := constraints/func.sdc
+# The layout is built at the 90 MHz grade's period, and every stage's constraints read it (constraints/period.sdc).
+CORE_PERIOD_NS ?= 11.111
 SYNTH_SDC := constraints/synth.sdc
 FLOW_SDC := constraints/flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-export TOP THREADS PLATFORM SLOW_LIB FAST_LIB TECH_LEF CELL_LEF SRAM_LIBS SRAM_LEFS
+export TOP THREADS PLATFORM SLOW_LIB FAST_LIB TECH_LEF CELL_LEF SRAM_LIBS SRAM_LEFS CORE_PERIOD_NS
 
 # CONTENT STAMPS
 # A stage's stamp is rewritten only when the digest of its inputs changes, so make reruns a stage after a real change and never after a mere touch.
@@ -55,7 +57,7 @@ IHP_CLOCK_GATE := sg13g2_slgcp_1
 CLOCK_GATE_BITS := 4
 synth: $(BUILD)/synth/synth.v
 $(BUILD)/synth/inputs.sha: $(VIEWS)/done FORCE
-	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl $(SRAM_LIBS) $(SLOW_LIB),$(TOP) $(RTL) $(SYNTH_DONT_USE) $(CLOCK_GATE) $(CLOCK_GATE_BITS) $(call SYNTHESIZE,$(@D)))
+	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl $(SRAM_LIBS) $(SLOW_LIB),$(TOP) $(RTL) $(CORE_PERIOD_NS) $(SYNTH_DONT_USE) $(CLOCK_GATE) $(CLOCK_GATE_BITS) $(call SYNTHESIZE,$(@D)))
 $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(RTL)" SYNTH_INCLUDES="" SYNTH_SDC="$(SYNTH_SDC)" \
 	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
@@ -233,14 +235,15 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha
 	touch $@
 
 # CI
-SIGNOFF_CONFIG ?= signoff/iliamna_fec.toml
+# The 90 MHz grade first, then the 80 MHz grade, both on the same layout.
+SIGNOFF_CONFIGS ?= signoff/iliamna_fec_90.toml signoff/iliamna_fec.toml
 # The floorplan check must also fail on a flipped north macro, a ring pin moved to the south edge, a sample pin moved 2 um
 # along the west edge and the byte_ready pin buffer moved 105 um into the die.
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --geometry $(BUILD)/floorplan/geometry.json --pins $(BUILD)/floorplan/pins.json \
   --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 ci:
 	$(MAKE) place
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+	signoff run signoff/iliamna_fec_90.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/place/place.odb STAGE_OUT=$(BUILD)/place $(PNR) flow/checks.tcl > $(BUILD)/place/checks.log 2>&1 || { tail -30 $(BUILD)/place/checks.log; exit 1; }
 	test -s $(BUILD)/place/checks.log && ! grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/place/checks.log
 	$(FLOORPLAN_CHECK) --def $(BUILD)/place/place.def --chains $(BUILD)/place/chains.tsv --flow flow/*.tcl
@@ -254,7 +257,8 @@ ci:
 	python3 flow/pins.py --plan $(PIN_PLAN) --geometry $(BUILD)/floorplan/geometry.json --rst $(BUILD)/floorplan/pin_map.rst
 	cmp doc/pin_map.rst $(BUILD)/floorplan/pin_map.rst
 	$(MAKE) equiv
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def --out build/signoff/ci-early
+	for config in $(SIGNOFF_CONFIGS); do signoff run $$config --early $(BUILD)/place/place.def --out build/signoff/ci-early-$$(basename $$config .toml) || exit 1; done
+	$(MAKE) clock-verdict-test
 	$(MAKE) ihp-synth
 	signoff run signoff/iliamna_fec_ihp.toml --early $(BUILD)/ihp/synth/synth.v --out build/signoff/ci-ihp-early
 
@@ -277,6 +281,16 @@ clock-report: $(CLOCK_DEF) $(BUILD)/eco/eco.max.spef $(BUILD)/eco/eco.min.spef
 	CORNER=slow SPEF=$(BUILD)/eco/eco.max.spef SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_slow.log 2>&1 || { tail -5 $(CHECKS)/clock_slow.log; exit 1; }
 	CORNER=fast SPEF=$(BUILD)/eco/eco.min.spef SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_fast.log 2>&1 || { tail -5 $(CHECKS)/clock_fast.log; exit 1; }
 	@grep -h '^clock target' $(CHECKS)/clock_slow.log $(CHECKS)/clock_fast.log
+	python3 scripts/clock_verdict.py --pending signoff/pending slow=$(CHECKS)/clock/clock_slow.tsv fast=$(CHECKS)/clock/clock_fast.tsv
+# The verdict must fail on a missed target that has no pending row.
+.PHONY: clock-verdict-test
+clock-verdict-test:
+	mkdir -p $(CHECKS)/clock_verdict_test
+	printf 'figure\tvalue\tbound\tverdict\ninsertion_ns\t3.000\t3.500\tPASS\nskew_ns\t0.250\t0.200\tFAIL\nsram_offset_ns\t0.100\t0.200\tPASS\nsink_slew_ns\t0.200\t0.250\tPASS\n' > $(CHECKS)/clock_verdict_test/slow.tsv
+	printf 'clock_report_skew_ss  missed\n' > $(CHECKS)/clock_verdict_test/pending
+	python3 scripts/clock_verdict.py --pending $(CHECKS)/clock_verdict_test/pending slow=$(CHECKS)/clock_verdict_test/slow.tsv
+	printf 'other_row  missed\n' > $(CHECKS)/clock_verdict_test/pending
+	! python3 scripts/clock_verdict.py --pending $(CHECKS)/clock_verdict_test/pending slow=$(CHECKS)/clock_verdict_test/slow.tsv
 # The trunk drawn in the picture ends at the buffers of level TRUNK_LEVEL (4 unless given).
 clock-picture: $(CLOCK_DEF)
 	mkdir -p $(CHECKS)/clock
@@ -305,7 +319,11 @@ checks: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-pi
 # the timing of its netlist with ideal and placed wires. The project's own checks follow.
 # SIGNOFF_FLAGS passes --release or --record to the block's run.
 signoff: gds ihp-synth
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -n 1 $(BUILD)/signoff.log; test $$status -eq 0
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$name.log 2>&1; status=$$?; tail -n 1 $(BUILD)/signoff_$$name.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
 	signoff run signoff/iliamna_fec_ihp.toml --only design,bench,gatesim,size --out build/signoff/iliamna_fec_ihp
 	signoff run signoff/iliamna_fec_ihp.toml --early $(BUILD)/ihp/synth/synth.v --out build/signoff/iliamna_fec_ihp.early
 	$(MAKE) ihp-timing

@@ -1,4 +1,5 @@
 source /opt/signoff/sdc.tcl
+source constraints/period.sdc
 
 # CLOCKS
 create_clock -name clk -period 40.0 [get_ports clk]

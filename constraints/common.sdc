@@ -20,16 +20,17 @@ set_load 0.020 [get_ports {byte_valid byte_data[*] byte_last status_valid status
 set_max_transition 1.5 [current_design]
 
 # CROSSINGS
-# clk and ring_clk are asynchronous. Every path between them ends on a synchronizer or on data qualified by one, so only its delay is bounded.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# clk and ring_clk are asynchronous. Every path between them ends on a synchronizer or on data qualified by one, so only its delay is bounded,
+# by one core clock period of the grade.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # A synchronizer has no hold relation to a clock it does not share.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESETS
 if {![info exists ::synthesis]} {
-  # Both resets are asynchronous to every clock and enter through reset synchronizers, or straight to the flops in test mode. Their delay is bounded and hold does not apply.
-  set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  # Both resets are asynchronous to every clock and enter through reset synchronizers, or straight to the flops in test mode. Their delay is bounded by one core clock period and hold does not apply.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 }

@@ -1,7 +1,8 @@
 source /opt/signoff/sdc.tcl
+source constraints/period.sdc
 
 # CLOCKS
-create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 
 # MODE

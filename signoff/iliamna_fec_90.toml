@@ -1,0 +1,22 @@
+include = ["signoff/iliamna_fec_90.limits.toml", "signoff/iliamna_fec_common.toml"]
+design = "design.json"
+
+# Every mode passes the grade's core clock period to the constraints (constraints/period.sdc).
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "11.111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_NS = "11.111" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { CORE_PERIOD_NS = "11.111" }
+
+# The power run simulates the workload at the grade's period.
+[power]
+workload = "test=workload +period_ns=11.111"
