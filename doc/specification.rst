@@ -413,3 +413,95 @@ largest clock transition at a sink, at ss              0.25 ns     0.24 ns     0
 Releases 1.2 and 1.3 are measured on their release layouts (runs 15 and 17). Release 1.3 must also give a tree no worse than release 1.2's, and misses that too: 13 of its registers stand behind one clock net that the router leads 1.6 mm round EQ, and the others arrive within 0.28 ns of each other at ss (run record 16).
 
 The plan's first form had a trunk of planned buffers: a clkbuf_16 at the pin, then a hub and four to eight taps at the centroids of the pin's loads, placed clear of the macros, with the tree builder working below the taps. The tree builder balances only within the nets it is given, so branches below different taps and behind gates were not balanced against each other (1.9 to 4.9 ns of skew on placement estimates). A trunk of our own down to the gates, with delay cells in front of each leaf driver to balance it, reached 0.25 ns of skew on placement estimates but put the latest arrival near 5 ns, because every level of our clustering added a stage, and a clkbuf_16 stage takes 0.3 to 0.45 ns at ss with the wire it drives on a die of this size. The figures of every attempt are in run record 14, and the targets that the release misses are listed in signoff/pending and the README.
+
+Speed grade
+-----------
+
+Release 2.0 adds a 90 MHz grade: ``clk`` at 11.111 ns at ss_100C_1v60 with 5% OCV, 375 ps of setup and 50 ps of hold uncertainty, hold also at ff. One layout serves both grades and is signed off twice, by ``signoff/iliamna_fec_90.toml`` and by ``signoff/iliamna_fec.toml`` (80 MHz). The constraints are written once: every mode reads the core period from ``CORE_PERIOD_NS``, which each configuration passes (12.5 ns by default), and the crossing and reset bounds are one core period. The port budgets stay in ns, because they are delays outside the block. Outline, pins, pin buffers, layers, scan and capture at 25 MHz and the latency bound do not change.
+
+Starting point
+~~~~~~~~~~~~~~
+
+The release 1.3 layout, timed by sign-off at 11.111 ns (run record 18), misses setup at ss by 0.618 ns on 348 of 19,227 endpoints, and 630 endpoints lie under +0.20 ns. Hold (+0.139 ns at ff), shift, capture, the crossing and reset bounds and the port budgets pass. ``scripts/path_classes.py`` sorts the 630 paths by the units of their endpoint and startpoint. For the worst path of each class it gives the cells on the data path, the full adders among them, the largest fanout, the distance between the two registers, and how much later the launch clock arrives than the capture clock with derates, after the reconvergence credit:
+
+================================== ================================== ==== ====== ======= ====== === ====== ======== ===== =====
+Endpoint unit                      Startpoint unit                    Fail < 0.2  Worst   Levels FA  Fanout Distance Skew  CRPR
+================================== ================================== ==== ====== ======= ====== === ====== ======== ===== =====
+u_reestimator.u_estimator          u_reestimator.u_estimator          30   37     -0.618  21     6   25     753 um   0.395 0.113
+u_reestimator.u_solver             u_reestimator.u_solver             49   71     -0.611  23     4   17     172 um   0.472 0.193
+u_reestimator.u_walk               u_block_control                    24   53     -0.596  23     5   12     863 um   0.425 0.251
+u_sova_decoder.u_acs_array         u_sova_decoder.u_acs_array         75   132    -0.389  29     2   23     110 um   0.420 0.114
+u_reestimator.u_walk               u_reestimator.u_walk               72   111    -0.389  35     3   9      173 um   0.382 0.282
+u_rs_decoder.u_engine              u_rs_decoder.u_engine              9    12     -0.384  23     0   17     150 um   0.443 0.190
+u_frame_store.u_descriptor_parser  u_frame_store.u_descriptor_parser  4    4      -0.335  20     5   7      42 um    0.456 0.113
+u_sova_decoder.u_best_state        u_sova_decoder.u_acs_array         51   102    -0.301  32     0   13     302 um   0.477 0.114
+u_equalizer                        u_equalizer                        2    2      -0.300  14     7   5      535 um   0.320 0.196
+u_equalizer.u_walk                 u_block_control                    5    11     -0.297  29     4   7      483 um   0.517 0.113
+u_equalizer.u_demapper             u_equalizer                        7    17     -0.247  16     11  21     198 um   0.437 0.368
+u_equalizer.u_demapper             u_equalizer.u_demapper             2    6      -0.237  17     11  9      77 um    0.427 0.360
+================================== ================================== ==== ====== ======= ====== === ====== ======== ===== =====
+
+Ten smaller classes lie between -0.195 and +0.188 ns, among them the clock gate enables behind ``descriptor_valid`` (-0.043 ns) and ``byte_ready`` (+0.141 ns), whose gates are clocked 1.1 ns before the mean register arrival.
+
+Causes
+~~~~~~
+
+Reading the worst paths of each class gives four causes, which every class shares in different parts:
+
+- Logic built for 12.5 ns. Synthesis reported 3.2 ns to spare at 12.5 ns for a build for speed and traded it for area, so sums and compares are ripple chains of fa_1 cells, about 1 ns each at ss: six in a row in the estimator's energy sums, eleven in the demapper's products, seven in the equalizer's address arithmetic. The ACS recursion and the RS engine have no adders on their worst paths but 23 to 29 levels of small gates behind fanouts of 17 to 23.
+- Scan flops. Synthesis maps plain flops, and the flow swaps every flop for a scan flop after the floorplan. An sdfrtp_2 takes about 0.2 ns more from clock to output than the dfrtp_1 that synthesis timed, and 0.33 ns more setup, so every register-to-register path loses about 0.5 ns that synthesis never saw.
+- Clock derates. The registers' clock arrives 4.0 to 4.5 ns after the edge at ss. With 5% late and early derates the launch of each worst path counts 0.32 to 0.52 ns later than its capture, after a reconvergence credit of only 0.11 to 0.37 ns, because the two registers share only the first 1.1 to 3.7 ns of the tree. Of that, 0.1 ns or less is real skew between the two registers.
+- Distance. The block registers of ``u_block_control`` reach the re-estimator's walk 863 um away and the equalizer's walk 483 um away, and the estimator's worst path spans 753 um. These wires add 0.3 to 0.6 ns with their repair buffers. The other classes lie within 42 to 302 um.
+
+The release 1.3 layout was also repaired for 12.5 ns only, so none of these paths had been upsized.
+
+Fixes and budgets
+~~~~~~~~~~~~~~~~~
+
+Synthesis is given the time that the layout takes away. It builds for 11.111 ns with a setup uncertainty 2.0 ns larger than sign-off's (``constraints/synth.sdc``): about 0.5 ns for the scan flops, 0.5 ns for the clock derates and 1.0 ns for wires and repair buffers. The arithmetic is then built as carry networks where time is short, which also makes the ACS recursion faster within its cycle, still one trellis step every four cycles with 16 ACS units. Every layout stage repairs at 11.111 ns. We measured the synthesized netlists at ss and 11.111 ns with ideal clocks and no wires (``flow/synth_timing.tcl``), which shows the logic alone:
+
+============================ ================== ================== ================== ==================
+Worst slack, ns              1.3 netlist        11.111 ns, no      1.0 ns margin      2.0 ns margin
+                             (12.5 ns)          margin
+============================ ================== ================== ================== ==================
+u_reestimator.u_estimator    -0.050             1.080              2.394              over 3
+u_reestimator.u_solver       0.690              1.634              2.421              over 3
+u_reestimator.u_walk         0.410              1.676              2.471              over 3
+u_reestimator.u_reencoder    over 1             2.026              2.979              over 3
+u_sova_decoder.u_acs_array   0.750              1.854              2.836              over 3
+u_sova_decoder.u_best_state  over 1             2.315              over 3             over 3
+u_rs_decoder.u_engine        over 1             1.668              2.069              2.610
+u_frame_store                0.111              1.673              1.974              2.812
+u_equalizer                  -0.164             1.235              2.100              2.904
+cells                        42,497             43,032             44,416             46,011
+cell area, um2               2,544,487          2,545,597          2,551,795          2,560,874
+============================ ================== ================== ================== ==================
+
+With 2.0 ns of margin every class keeps over 2.6 ns of logic slack, which leaves about 1 ns after the scan flops, the derates and the wires of the 1.3 layout. That is enough for every class without a register stage, so the RTL, the cycle behaviour at the ports and the latency (40,901 cycles in the workload run) stay as in release 1.3. The cells rise by 8% and the cell area by 0.6%, because the faster sums use more but smaller cells.
+
+The layout figures of each class on the 2.0 layouts are in run record 19, with the clock trials.
+
+Power at two grades
+~~~~~~~~~~~~~~~~~~~
+
+One layout has a power figure at each grade. The nine SRAMs at 4 mW each and the leakage, 36.1 mW together, do not scale with the clock, and the rest does, so P80 = 36.1 + (P90 - 36.1) x 8/9. We estimated the 2.0 layout by group from release 1.3's sign-off power run (run 17) before any 2.0 layout was judged:
+
+- macro: the SRAM Liberty part (10.6 mW at 80 MHz) scales with the clock, and the workload is the same.
+- sequential: the same 8,986 flops and clock gate enables. The repair at 11.111 ns upsizes a few flops, which we booked at 2%.
+- clock: the tree keeps release 1.3's structure and sinks, so only the clock scales.
+- combinational: 8% more cells from the synthesis margin and about 5% more switched capacitance from the repair at 11.111 ns, together 15%.
+- leakage: 8% more cells.
+
+============== ============ ============ ============ ============
+Group          1.3 at 80    1.3 at 90    2.0 at 90    2.0 at 80
+               (run 17)     (relation)   estimate     (relation)
+============== ============ ============ ============ ============
+macro          46.6         48.0         48.0         46.6
+sequential     15.8         17.7         18.1         16.1
+clock          17.9         20.2         20.2         17.9
+combinational  8.8          10.0         11.5         10.2
+leakage        0.1          0.1          0.1          0.1
+all            89.2         95.8         97.9         91.0
+============== ============ ============ ============ ============
+
+The 90 MHz goal is the specification's ceiling of 100 mW, 2.1 mW over the estimate, and the 80 MHz goal follows from it by the relation: 36.1 + 63.9 x 8/9 = 92.9 mW. Both stand in the sign-off configurations and are not raised once a 2.0 layout has been judged. Against release 1.3 the 80 MHz grade gives up 2.9 mW of goal and, by the estimate, 1.8 mW of power: the logic that is built for 90 MHz switches more capacitance at 80 MHz too.

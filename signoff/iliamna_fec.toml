@@ -17,9 +17,9 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 vars = { CORE_PERIOD_NS = "12.5" }
 
-# Power goal of release 1.2, set from the estimate in the specification's power section before the layout was judged.
-# Expected by group (mW): macro 46.5, sequential 14.4, clock 15.0, combinational 9.5, leakage 0.1; 85.5 in all.
-# The goal keeps 5% over that estimate for the new clock tree, which was not yet built.
+# Power goal of the 80 MHz grade from release 2.0, set with the 90 MHz goal before any 2.0 layout was judged. The estimate in
+# the specification's section "Speed grade" gives 97.9 mW at 90 MHz; the 90 MHz goal is the 100 mW ceiling, and this
+# one follows by the relation P80 = 36.1 + (P90 - 36.1) x 8/9 for the SRAMs' fixed 36 mW and the leakage.
 [[goal]]
 figure = "power_mw"
-max = 90.0
+max = 92.9

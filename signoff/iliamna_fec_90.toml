@@ -20,3 +20,9 @@ vars = { CORE_PERIOD_NS = "11.111" }
 # The power run simulates the workload at the grade's period.
 [power]
 workload = "test=workload +period_ns=11.111"
+
+# Power goal of the 90 MHz grade, set before any 2.0 layout was judged: the 100 mW ceiling, 2.1 mW over the estimate of
+# 97.9 mW in the specification's section "Speed grade".
+[[goal]]
+figure = "power_mw"
+max = 100.0
