@@ -355,12 +355,14 @@ CORNER_LIB_$(FAST_CORNER) := $(FAST_LIB)
 HANDOFF_SPEF_$(SLOW_CORNER) := $(BUILD)/eco/eco.max.spef
 HANDOFF_SPEF_$(FAST_CORNER) := $(BUILD)/eco/eco.min.spef
 HANDOFF_INPUTS := $(HANDOFF_DB) $(HANDOFF_GDS) $(IHP_NETLIST) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(HANDOFF_SPEF_$(SLOW_CORNER)) $(HANDOFF_SPEF_$(FAST_CORNER))
-HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .pg.v .func.sdc .shift.sdc .capture.sdc .$(SLOW_CORNER).spef .$(FAST_CORNER).spef .$(SLOW_CORNER).lib .$(FAST_CORNER).lib) \
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .pg.v .func.sdc .shift.sdc .capture.sdc _90.func.sdc _90.shift.sdc _90.capture.sdc \
+  .$(SLOW_CORNER).spef .$(FAST_CORNER).spef .$(SLOW_CORNER).lib .$(FAST_CORNER).lib) \
   $(HANDOFF)/ihp/$(TOP).v
 HANDOFF_RUN = STAGE_IN=$(HANDOFF_DB) STAGE_OUT=$(HANDOFF) $(PNR)
 
 handoff: $(HANDOFF)/SHA256SUMS
-	$(HANDOFF_CHECK) --handoff $(HANDOFF) > $(HANDOFF_WORK)/check.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status
+	$(call HANDOFF_CHECK,$(TOP)_90,$(TOP)_90) --handoff $(HANDOFF) > $(HANDOFF_WORK)/check_90.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check_90.log; test $$status -eq 0
+	$(call HANDOFF_CHECK,$(TOP),$(TOP)) --handoff $(HANDOFF) > $(HANDOFF_WORK)/check.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^) > $(@F)
 	@cat $@
@@ -385,9 +387,13 @@ $(HANDOFF)/$(TOP).%.spef: $(HANDOFF_WORK)/inputs.sha
 	sed -e 's/^\*DATE .*/*DATE ""/' $(HANDOFF_SPEF_$*) > $@
 
 # Each mode's SDC is written with its port budgets resolved against the routed clock trees, so it needs neither these scripts nor the sign-off helper.
+# The 80 MHz grade's views keep release 1.3's names, and the 90 MHz grade's carry _90.
 $(HANDOFF)/$(TOP).%.sdc: constraints/%.sdc $(HANDOFF)/$(TOP).$(SLOW_CORNER).spef $(HANDOFF)/$(TOP).$(FAST_CORNER).spef
-	MODE=$* SDC=$< $(HANDOFF_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	CORE_PERIOD_NS=12.5 VIEW=$(TOP).$* MODE=$* SDC=$< $(HANDOFF_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	@grep 'handoff:' $(HANDOFF_WORK)/sdc_$*.log
+$(HANDOFF)/$(TOP)_90.%.sdc: constraints/%.sdc $(HANDOFF)/$(TOP).$(SLOW_CORNER).spef $(HANDOFF)/$(TOP).$(FAST_CORNER).spef
+	CORE_PERIOD_NS=11.111 VIEW=$(TOP)_90.$* MODE=$* SDC=$< $(HANDOFF_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_90_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_90_$*.log; exit 1; }
+	@grep 'handoff:' $(HANDOFF_WORK)/sdc_90_$*.log
 
 $(HANDOFF_WORK)/$(TOP).func.sdc: $(HANDOFF)/$(TOP).func.sdc
 	grep -v '^set_driving_cell' $< > $@
@@ -398,9 +404,10 @@ $(HANDOFF)/$(TOP).%.lib: $(HANDOFF)/$(TOP).%.spef $(HANDOFF_WORK)/$(TOP).func.sd
 
 # VIEW CHECKS
 # The abstract, the timing views, the netlist and the parasitics are held to the layout and to the sign-off run that judged it.
-HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
-HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --signoff $(HANDOFF_SIGNOFF) --layout $(HANDOFF_DEF) \
-  --sdc $(HANDOFF)/$(TOP).func.sdc --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+# Each grade's functional SDC is held to that grade's sign-off run.
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --signoff $(HANDOFF_SIGNOFF)/$(1) --layout $(HANDOFF_DEF) \
+  --sdc $(HANDOFF)/$(2).func.sdc --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
   --corner $(SLOW_CORNER) $(SLOW_LIB) --corner $(FAST_CORNER) $(FAST_LIB)
 
 # PIN CHECK
@@ -421,5 +428,5 @@ handoff-check-damaged: $(HANDOFF)/SHA256SUMS
 	  $(HANDOFF)/$(TOP).lef > $(HANDOFF_DAMAGED)/$(TOP).lef
 	awk '/^    pin\("byte_valid"\)/ { pin = 1 } pin && /^      timing\(\) \{/ && ++arcs == 2 { skip = 1 } !skip { print } skip && /^      \}$$/ { skip = 0; pin = 0 }' \
 	  $(HANDOFF)/$(TOP).$(SLOW_CORNER).lib > $(HANDOFF_DAMAGED)/$(TOP).$(SLOW_CORNER).lib
-	{ $(HANDOFF_CHECK) --handoff $(HANDOFF_DAMAGED) --lef $(HANDOFF_DAMAGED)/$(TOP).lef > $(HANDOFF_DAMAGED)/check.log 2>&1; test $$? -eq 1; } \
+	{ $(call HANDOFF_CHECK,$(TOP),$(TOP)) --handoff $(HANDOFF_DAMAGED) --lef $(HANDOFF_DAMAGED)/$(TOP).lef > $(HANDOFF_DAMAGED)/check.log 2>&1; test $$? -eq 1; } \
 	  && grep 'FAIL lef pin ring_in' $(HANDOFF_DAMAGED)/check.log && grep 'FAIL liberty $(SLOW_CORNER) byte_valid: 0 late' $(HANDOFF_DAMAGED)/check.log

@@ -190,13 +190,15 @@ The equalizer, the SOVA, the RS decoder and the re-estimator each have one ``clo
 
 The busy flags are registers on the free clock in the top, and ``pass_start`` opens the gates for the edge that takes it. Like the other CONTROL fields, gate_enable is copied only while no block decodes. The equalizer, the SOVA and the RS decoder have two clock inputs: ``clk`` for their memory wrappers, so SRAM clock pins and capture registers are never behind a unit gate, and ``gated_clk`` for their other registers. From release 1.2 each SRAM port's clock is gated by its own select inside the wrapper, and register banks get gates of their own at synthesis (section "Power"). Release 1.1's sign-off power run showed the SRAMs' Liberty charging every clock edge while the ports were idle in 65% of the cycles, which is why the rule that SRAM clock pins are never gated was dropped. Every register behind a unit gate resets asynchronously from ``logic_rst_n``, so a closed gate never holds off its reset. Port registers that reset synchronously from ``port_rst_n`` may stand behind a register gate, whose enable then includes the reset. EQ's port 0 request registers also stay on ``clk``, because descriptor and re-estimator writes arrive while the equalizer is idle. The frame store has no gate, because it takes samples and descriptors whenever they are offered.
 
-======= ============================== ========= ==========
-Mode    Case analysis                  clk       ring_clk
-======= ============================== ========= ==========
-func    scan_en = 0, test_mode = 0     12.5 ns   50 ns
-shift   scan_en = 1, test_mode = 1     40 ns     40 ns
-capture scan_en = 0, test_mode = 1     40 ns     40 ns
-======= ============================== ========= ==========
+======= ============================== ================== ========== =====================
+Mode    Case analysis                  clk                ring_clk   crossing, reset bound
+======= ============================== ================== ========== =====================
+func    scan_en = 0, test_mode = 0     11.111 or 12.5 ns  50 ns      one core period
+shift   scan_en = 1, test_mode = 1     40 ns              40 ns      one core period
+capture scan_en = 0, test_mode = 1     40 ns              40 ns      one core period
+======= ============================== ================== ========== =====================
+
+The core period is 11.111 ns in the 90 MHz grade and 12.5 ns in the 80 MHz grade (section "Speed grade"). The test clocks stay at 40 ns in both. The crossing bounds run from the launching register's clock pin to the synchronizer's first flop, and the reset bounds from the reset pin, through the synchronizer or, in test mode, the bypass, to every clear.
 
 Both test modes put every port under a 10 ns budget. Capture runs at the shift clock, so every clock gate follows its functional enable from the scanned state and each reset pin reaches the clears of its domain through the bypass.
 
@@ -477,7 +479,7 @@ cells                        42,497             43,032             44,416       
 cell area, um2               2,544,487          2,545,597          2,551,795          2,560,874
 ============================ ================== ================== ================== ==================
 
-With 2.0 ns of margin every class keeps over 2.6 ns of logic slack, which leaves about 1 ns after the scan flops, the derates and the wires of the 1.3 layout. That is enough for every class without a register stage, so the RTL, the cycle behaviour at the ports and the latency (40,901 cycles in the workload run) stay as in release 1.3. The cells rise by 8% and the cell area by 0.6%, because the faster sums use more but smaller cells.
+With 2.0 ns of margin every class keeps over 2.6 ns of logic slack, which leaves about 1 ns after the scan flops, the derates and the wires of the 1.3 layout. That is enough for every class without a register stage, so the RTL, the cycle behaviour at the ports and the latency (40,901 cycles in the workload run) stay as in release 1.3. The cells rise by 8.3% and the standard-cell area by 3.6% (452,770 to 469,157 um2 of the 2,560,874 um2 with the macros).
 
 The layout figures of each class on the 2.0 layouts are in run record 19, with the clock trials.
 
@@ -489,8 +491,9 @@ One layout has a power figure at each grade. The nine SRAMs at 4 mW each and the
 - macro: the SRAM Liberty part (10.6 mW at 80 MHz) scales with the clock, and the workload is the same.
 - sequential: the same 8,986 flops and clock gate enables. The repair at 11.111 ns upsizes a few flops, which we booked at 2%.
 - clock: the tree keeps release 1.3's structure and sinks, so only the clock scales.
-- combinational: 8% more cells from the synthesis margin and about 5% more switched capacitance from the repair at 11.111 ns, together 15%.
-- leakage: 8% more cells.
+- combinational: 8.3% more cells from the synthesis margin and about 5% more switched capacitance from the repair at 11.111 ns, together 13.7%.
+
+Sign-off books the leakage (0.1 mW) inside the groups, so the groups add up to the total:
 
 ============== ============ ============ ============ ============
 Group          1.3 at 80    1.3 at 90    2.0 at 90    2.0 at 80
@@ -499,9 +502,8 @@ Group          1.3 at 80    1.3 at 90    2.0 at 90    2.0 at 80
 macro          46.6         48.0         48.0         46.6
 sequential     15.8         17.7         18.1         16.1
 clock          17.9         20.2         20.2         17.9
-combinational  8.8          10.0         11.5         10.2
-leakage        0.1          0.1          0.1          0.1
-all            89.2         95.8         97.9         91.0
+combinational  8.9          9.9          11.3         10.1
+all            89.2         95.8         97.6         90.8
 ============== ============ ============ ============ ============
 
-The 90 MHz goal is the specification's ceiling of 100 mW, 2.1 mW over the estimate, and the 80 MHz goal follows from it by the relation: 36.1 + 63.9 x 8/9 = 92.9 mW. Both stand in the sign-off configurations and are not raised once a 2.0 layout has been judged. Against release 1.3 the 80 MHz grade gives up 2.9 mW of goal and, by the estimate, 1.8 mW of power: the logic that is built for 90 MHz switches more capacitance at 80 MHz too.
+The 90 MHz goal is the estimate with 2.5% kept for the new placement and repair, which is the specification's ceiling of 100 mW, and the 80 MHz goal follows from it by the relation: 36.1 + 63.9 x 8/9 = 92.9 mW. Both stand in the sign-off configurations and are not raised once a 2.0 layout has been judged. Against release 1.3 the 80 MHz grade gives up 2.9 mW of goal and, by the estimate, 1.6 mW of power: the logic that is built for 90 MHz switches more capacitance at 80 MHz too.

@@ -28,9 +28,9 @@ dict for {corner lib} $corners {
 # MODE CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-write_sdc -no_timestamp $::env(STAGE_OUT)/$top.$::env(MODE).sdc
+write_sdc -no_timestamp $::env(STAGE_OUT)/$::env(VIEW).sdc
 dict for {corner lib} $corners {
-  puts [format "handoff: %s %s setup wns %.3f hold wns %.3f" $::env(MODE) $corner \
+  puts [format "handoff: %s %s setup wns %.3f hold wns %.3f" $::env(VIEW) $corner \
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
 
@@ -48,7 +48,7 @@ proc port_slack {ports direction delay corner} {
 set interfaces [dict create demodulator {sample_* descriptor_*} mac {byte_* status_*} ring {ring_in ring_out} scan {scan_in* scan_out*}]
 dict for {corner lib} $corners {
   dict for {interface patterns} $interfaces {
-    set line [format "handoff: %s %s %-11s" $::env(MODE) $corner $interface]
+    set line [format "handoff: %s %s %-11s" $::env(VIEW) $corner $interface]
     foreach direction {input output} {
       set ports [get_ports -quiet -filter "direction==$direction" $patterns]
       if {![llength $ports]} {

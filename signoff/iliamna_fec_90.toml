@@ -21,8 +21,8 @@ vars = { CORE_PERIOD_NS = "11.111" }
 [power]
 workload = "test=workload +period_ns=11.111"
 
-# Power goal of the 90 MHz grade, set before any 2.0 layout was judged: the 100 mW ceiling, 2.1 mW over the estimate of
-# 97.9 mW in the specification's section "Speed grade".
+# Power goal of the 90 MHz grade, set before any 2.0 layout was judged: the estimate with 2.5% kept, which is the 100 mW ceiling;
+# the estimate is 97.6 mW in the specification's section "Speed grade".
 [[goal]]
 figure = "power_mw"
 max = 100.0
