@@ -33,6 +33,7 @@ POPPY ?= poppy
 SCAN_SHIFT = POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/scan_shift.sh
 XCHECK = POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/xcheck.sh
 ACTIVITY = POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/activity.sh
+BENCH_PERIOD = POPPY=$(POPPY) tools/bench_period.sh
 
 # INSTALLATION
 # The kit, the sign-off command and these tools come with the machine and have no package.
