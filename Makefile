@@ -311,7 +311,11 @@ model-test:
 	python3 -m model.test_model
 unit-rs:
 	python3 tests/unit/rs/run.py
-checks: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture pin-picture pin-check activity model-test unit-rs
+# Every bench run on the RTL with the core clock at the 90 MHz grade's period, whose crossings and waits differ from 80 MHz.
+.PHONY: bench-90
+bench-90:
+	$(BENCH_PERIOD) 11.111 $(CHECKS)/bench_90
+checks: bench-90 scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture pin-picture pin-check activity model-test unit-rs
 
 # SIGN-OFF
 # The block is built from a clean build to GDS and judged in one whole sign-off run, with its log in the build folder.
