@@ -15,3 +15,27 @@ report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -s
   -fields {fanout} -digits 3 > $::env(STAGE_OUT)/paths.rpt
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {fanout cap slew} -digits 3 \
   > $::env(STAGE_OUT)/worst_path.rpt
+
+# SRAM READS
+# Worst setup slack from each SRAM port's read data to the wrapper's capture register, an estimate on the typical-only views.
+set reads [open $::env(STAGE_OUT)/sram_reads.tsv w]
+puts $reads "capture_register\tslack_ns"
+foreach inst [get_cells -hierarchical *u_macro] {
+  set wrapper [string range [get_full_name $inst] 0 end-8]
+  set found 0
+  foreach port {0 1} {
+    # A port that is only written has no capture register left after synthesis.
+    set pins [get_pins -quiet ${wrapper}.p${port}_rdata*/D]
+    if {![llength $pins]} {
+      puts $reads "${wrapper}.p${port}_rdata\tnot read"
+      continue
+    }
+    set path [lindex [find_timing_paths -to $pins -path_delay max -group_path_count 1] 0]
+    puts $reads [format "%s.p%d_rdata\t%.3f" $wrapper $port [get_property $path slack]]
+    incr found
+  }
+  if {!$found} {
+    error "no capture register in $wrapper"
+  }
+}
+close $reads

@@ -68,3 +68,20 @@ Every worst path launches 0.32 to 0.52 ns later than it captures, and most of th
    -0.618    slack
 
 The clock gate enables behind ``descriptor_valid`` miss because the gates stand near the root of their branches and are clocked 1.1 ns before the registers' mean arrival, from which the 5.0 ns input budget counts. Causes and fixes by class are in the specification's section "Speed grade".
+
+SRAM reads
+----------
+
+Each SRAM port's read data reaches the wrapper's capture register half a period after the falling edge that launches it, 0.694 ns less at 11.111 ns than at 12.5 ns. The same script gives the worst setup slack into each capture register at ss, an estimate on the typical-only SRAM views under their 10% derate. The read ports keep over 3 ns:
+
+================================================ ===========
+Capture register                                 Slack (ns)
+================================================ ===========
+``u_frame_store.g_memory[0..3].u_memory.p0``     3.338 to 3.659
+``u_frame_store.g_memory[0..3].u_memory.p1``     3.188 to 3.425
+``u_equalizer.u_eq_memory.p1``                   3.852
+``u_rs_decoder.u_rsbuf.p1``                      3.857
+``u_sova_decoder`` SURV, DIFF0, DIFF1, both      3.599 to 4.240
+================================================ ===========
+
+Port 0 of EQ and of RSBUF is only written, so it has no capture register.
