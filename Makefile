@@ -246,6 +246,8 @@ ci:
 	signoff run signoff/iliamna_fec_90.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/place/place.odb STAGE_OUT=$(BUILD)/place $(PNR) flow/checks.tcl > $(BUILD)/place/checks.log 2>&1 || { tail -30 $(BUILD)/place/checks.log; exit 1; }
 	test -s $(BUILD)/place/checks.log && ! grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/place/checks.log
+	{ CORE_PERIOD_NS=12.5 SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/place/place.odb STAGE_OUT=$(BUILD)/place/period_test $(PNR) flow/checks.tcl > $(BUILD)/place/period_test.log 2>&1; test $$? -ne 0; } \
+	  && grep -q 'not at the 90 MHz grade' $(BUILD)/place/period_test.log
 	$(FLOORPLAN_CHECK) --def $(BUILD)/place/place.def --chains $(BUILD)/place/chains.tsv --flow flow/*.tcl
 	sed -e 's/^\(    - u_sova_decoder.u_surv.u_macro [a-z0-9_]* + FIXED ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' \
 	  -e '/^    - ring_in + NET/,/FIXED/s/FIXED ( \([0-9]*\) [0-9]* )/FIXED ( \1 0 )/' \

@@ -1,5 +1,12 @@
 source flow/open.tcl
 
+# BUILD PERIOD
+# The layout is built at the 90 MHz grade's period, and the constraints alone would give 12.5 ns.
+set period [get_property [get_clocks clk] period]
+if {abs($period - 11.111) > 0.0005} {
+  error "checks: clk is timed at $period ns in the flow, not at the 90 MHz grade's 11.111 ns"
+}
+
 # CONSTRAINTS
 # The resets are bounded by set_max_delay alone, so neither they nor the synchronizer inputs that only they reach count.
 set report $::env(STAGE_OUT)/checks.rpt
