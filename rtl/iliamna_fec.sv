@@ -306,69 +306,12 @@ module iliamna_fec #(
   );
 
   // UNIT CLOCK GATES
-  // Each unit's clock runs from its start pulse to its done pulse. The RS decoder's also runs while
-  // the SOVA sends bits, because in a pass whose codewords were all kept it is done before the last bit.
-  logic gate_enable;
-  logic equalizer_busy;
-  logic sova_busy;
-  logic rs_busy;
-  logic equalizer_clk;
-  logic sova_clk;
-  logic rs_clk;
-
-  always_ff @(posedge clk or negedge logic_rst_n) begin
-    if (!logic_rst_n) begin
-      gate_enable <= 1'b1;
-      equalizer_busy <= 1'b0;
-      sova_busy <= 1'b0;
-      rs_busy <= 1'b0;
-    end else begin
-      if (decoder_idle) begin
-        gate_enable <= control_gate_enable;
-      end
-      if (pass_start) begin
-        equalizer_busy <= 1'b1;
-        sova_busy <= 1'b1;
-        rs_busy <= 1'b1;
-      end else begin
-        if (equalizer_done) begin
-          equalizer_busy <= 1'b0;
-        end
-        if (sova_done) begin
-          sova_busy <= 1'b0;
-        end
-        if (rs_pass_done) begin
-          rs_busy <= 1'b0;
-        end
-      end
-    end
-  end
-
-  clock_gate u_equalizer_gate (
-    .clk         (clk),
-    .enable      (pass_start | equalizer_busy | ~gate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (equalizer_clk)
-  );
-
-  clock_gate u_sova_gate (
-    .clk         (clk),
-    .enable      (pass_start | sova_busy | ~gate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (sova_clk)
-  );
-
-  clock_gate u_rs_gate (
-    .clk         (clk),
-    .enable      (pass_start | rs_busy | sova_busy | ~gate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (rs_clk)
-  );
-
+  // The equalizer, the SOVA and the RS decoder run on the free clock. Their register banks have gates of their own, behind
+  // which a unit gate saved only the edges of the few flops it drove directly, at the cost of a gate level in the tree.
   // EQUALIZER
   equalizer u_equalizer (
     .clk                    (clk),
-    .gated_clk              (equalizer_clk),
+    .gated_clk              (clk),
     .rst_n                  (logic_rst_n),
     .start                  (pass_start),
     .done                   (equalizer_done),
@@ -406,7 +349,7 @@ module iliamna_fec #(
     .ACS_UNITS (ACS_UNITS)
   ) u_sova_decoder (
     .clk                       (clk),
-    .gated_clk                 (sova_clk),
+    .gated_clk                 (clk),
     .rst_n                     (logic_rst_n),
     .start                     (pass_start),
     .done                      (sova_done),
@@ -452,7 +395,7 @@ module iliamna_fec #(
   // RS DECODER
   rs_decoder u_rs_decoder (
     .clk                       (clk),
-    .gated_clk                 (rs_clk),
+    .gated_clk                 (clk),
     .rst_n                     (logic_rst_n),
     .start                     (pass_start),
     .block_start               (block_start),
