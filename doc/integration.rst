@@ -123,7 +123,7 @@ shift    scan_en = 1, test_mode = 1      40 ns     40 ns       10 ns in and out 
 capture  scan_en = 0, test_mode = 1      40 ns     40 ns       10 ns in and out on every port
 =======  ==============================  ========  ==========  ====================================
 
-In shift every unit and register clock gate takes ``scan_en`` as its test enable and is open. The SRAM port gates have their test enable tied low, so in shift a port is clocked exactly when its scrambled select is high, as an ungated port would be, and the SRAM contents are not kept over shift.
+In shift the re-estimator's unit gate and every register clock gate take ``scan_en`` as their test enable and are open. The SRAM port gates have their test enable tied low, so in shift a port is clocked exactly when its scrambled select is high, as an ungated port would be, and the SRAM contents are not kept over shift.
 
 In capture every gate follows its functional enable from the scanned state, so the tester's patterns must model the gates. The enables are timed as clock gating checks at the gates' latches, as in the functional mode. A scanned SRAM select and write can still write the SRAM at the capture edge (design review G12, which stays open).
 

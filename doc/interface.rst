@@ -183,7 +183,7 @@ Bits     Field               Reset    Meaning
 1:0      erase_threshold     1        a byte whose reliability is below this is weak; 0 turns erasures off
 4:2      diff_shift          2        metric differences are shifted right by this before the 2-bit limit
 5        fixed_passes        0        run every block to its pass limit
-6        gate_enable         1        clock gates close on idle units
+6        gate_enable         1        the re-estimator's clock gate closes while it is idle
 15:7     reserved            0        read as 0
 =======  ==================  =======  ========================================================
 

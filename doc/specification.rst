@@ -182,13 +182,9 @@ Clocks, resets and modes
 
 ``clk`` runs every unit but the register ring. ``ring_clk`` runs the ring's shift register, its registers and counters, and is asynchronous to ``clk``. Each reset passes through a three-flop reset synchronizer in its own domain, on assertion as well as on release: the second flop resets the port registers synchronously and the third resets the logic behind them asynchronously, one edge later. The configuration and status crossings are described in the interface note. Every signal that crosses enters its domain through a two-flop synchronizer, or is held data qualified by one.
 
-The equalizer, the SOVA, the RS decoder and the re-estimator each have one ``clock_gate`` (sky130_fd_sc_hd__sdlclkp) for their idle state, with ``scan_en`` as its test enable. A gate is open while CONTROL.gate_enable is 0, and otherwise while its unit is busy:
+The re-estimator has one ``clock_gate`` (sky130_fd_sc_hd__sdlclkp) for its idle state, with ``scan_en`` as its test enable. The gate is open while CONTROL.gate_enable is 0, and otherwise while ``estimate_select`` is high. Up to release 1.3 the equalizer, the SOVA and the RS decoder had such a gate too, open from ``pass_start`` to their ``done`` pulse. From release 2.0 they run on the free clock, because the register gates behind them already close almost every bank they drove and each unit gate added a level to the tree (design review G13, section "Speed grade").
 
-- the equalizer and the SOVA from the cycle of ``pass_start`` to the cycle of their ``done`` pulse,
-- the RS decoder from ``pass_start`` to its ``pass_done``, and also while the SOVA is busy, so that it never misses a bit,
-- the re-estimator while ``estimate_select`` is high.
-
-The busy flags are registers on the free clock in the top, and ``pass_start`` opens the gates for the edge that takes it. Like the other CONTROL fields, gate_enable is copied only while no block decodes. The equalizer, the SOVA and the RS decoder have two clock inputs: ``clk`` for their memory wrappers, so SRAM clock pins and capture registers are never behind a unit gate, and ``gated_clk`` for their other registers. From release 1.2 each SRAM port's clock is gated by its own select inside the wrapper, and register banks get gates of their own at synthesis (section "Power"). Release 1.1's sign-off power run showed the SRAMs' Liberty charging every clock edge while the ports were idle in 65% of the cycles, which is why the rule that SRAM clock pins are never gated was dropped. Every register behind a unit gate resets asynchronously from ``logic_rst_n``, so a closed gate never holds off its reset. Port registers that reset synchronously from ``port_rst_n`` may stand behind a register gate, whose enable then includes the reset. EQ's port 0 request registers also stay on ``clk``, because descriptor and re-estimator writes arrive while the equalizer is idle. The frame store has no gate, because it takes samples and descriptors whenever they are offered.
+Like the other CONTROL fields, gate_enable is copied only while no block decodes. The equalizer, the SOVA and the RS decoder keep two clock inputs, ``clk`` for their memory wrappers and ``gated_clk`` for their other registers, and from release 2.0 the top drives both from ``clk``. From release 1.2 each SRAM port's clock is gated by its own select inside the wrapper, and register banks get gates of their own at synthesis (section "Power"). Release 1.1's sign-off power run showed the SRAMs' Liberty charging every clock edge while the ports were idle in 65% of the cycles, which is why the rule that SRAM clock pins are never gated was dropped. Every register behind a unit gate resets asynchronously from ``logic_rst_n``, so a closed gate never holds off its reset. Port registers that reset synchronously from ``port_rst_n`` may stand behind a register gate, whose enable then includes the reset. EQ's port 0 request registers also stay on ``clk``, because descriptor and re-estimator writes arrive while the equalizer is idle. The frame store has no gate, because it takes samples and descriptors whenever they are offered.
 
 ======= ============================== ================== ========== =====================
 Mode    Case analysis                  clk                ring_clk   crossing, reset bound
@@ -355,7 +351,7 @@ Three measures take these edges away:
 
 - Register banks. Synthesis turns the load enable of a bank of at least four bits into a clock gate (sky130_fd_sc_hd__sdlclkp_4, sg13g2_slgcp_1 on IHP) and drops the bank's enable multiplexers. The smallest bank is four bits because a gate's own clock pin and latch cost about as much as two flops' clock pins, so four bits pay even when the enable is low in only half the cycles, and the removed multiplexers pay for the gate's area from two bits on. The first synthesis gave 511 gates for 6,939 bits; 516 bits in smaller sets and 11 with a late enable keep their multiplexers, and the cells fell from 50,069 to 42,497. Synthesis ties the gates' test enable low, and the layout connects it to ``scan_en``, so shift clocks every flop. Some gates stand in front of port registers that reset synchronously from the port reset, which synthesis folds into the gate's enable. The ring domain has no gate.
 - SRAM ports. Each memory wrapper gates each port's clock with that port's select, through ``clock_gate``. The select of a cycle is the same signal that the macro samples at the edge, and it must reach the gate's latch before that edge, so its path is timed as a clock gating check. The test enable of these gates is tied low. In shift a port is then clocked exactly when its scrambled select is high, which is what an ungated port did, so the SRAM contents are not kept over shift in either case. In capture a scanned select and write can write the SRAM at the capture edge, as before.
-- Unit gates. The four idle gates of the equalizer, the SOVA, the RS decoder and the re-estimator stay as they are. The register gates of these units stand behind them.
+- Unit gates. The four idle gates of the equalizer, the SOVA, the RS decoder and the re-estimator stay as they are. The register gates of these units stand behind them. From release 2.0 only the re-estimator's remains (section "Speed grade").
 
 The SRAM saving rests on the typical-only SRAM views, which charge one energy per clock edge in every state of the select. Release 1.2's power ceiling is 100 mW, 20% under release 1.1. Before the first layout was judged, we estimated release 1.2 by group from release 1.1's instance powers and the fractions above. The SRAM Liberty part falls to 10.5 mW with each port's share scaled by its open fraction. We let the flops keep their data power and lose their clock-pin power in the closed cycles, which we took as 85% of a flop's power, and booked about 600 gates at 1.8 mW with them. The clock tree has more buffers behind the gates but fewer edges on them. The combinational logic loses the enable multiplexers. The review of this plan found that the sequential line counts the closures of the unit gates that release 1.1 already had, and that sign-off books the gates under clock (findings G1 and G2 in the design review), so the estimate's lines are rough although its total proved close:
 

@@ -47,7 +47,7 @@ Every status word taken by the MAC is reported one cycle later to ``ring_core_br
 Clock gating and resets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The re-estimator's clock is gated by a ``clock_gate`` with enable ``estimate_select | ~gate_enable`` and test enable ``scan_en``. The equalizer, SOVA and RS decoder each take a gated clock for their own registers and the free clock for their memory wrappers, as the clocking section of the specification describes. The frame store runs on the free clock. Port registers (skid buffers) reset synchronously from ``port_rst_n``, everything else asynchronously from ``logic_rst_n`` of the same reset synchronizer. Each skid buffer also has a register on the logic reset that lets its ready rise only at the second edge after ``logic_rst_n`` rises. A word offered during a reset is then never taken while the logic behind the port still ignores it, even when the simulator orders the two reset edges the other way.
+The re-estimator's clock is gated by a ``clock_gate`` with enable ``estimate_select | ~gate_enable`` and test enable ``scan_en``. The equalizer, SOVA and RS decoder run on the free clock from release 2.0, their register banks gated by synthesis, as the clocking section of the specification describes. The frame store runs on the free clock. Port registers (skid buffers) reset synchronously from ``port_rst_n``, everything else asynchronously from ``logic_rst_n`` of the same reset synchronizer. Each skid buffer also has a register on the logic reset that lets its ready rise only at the second edge after ``logic_rst_n`` rises. A word offered during a reset is then never taken while the logic behind the port still ignores it, even when the simulator orders the two reset edges the other way.
 
 Ports of block_control
 ~~~~~~~~~~~~~~~~~~~~~~
