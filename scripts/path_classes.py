@@ -99,6 +99,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--fail-below", type=float, default=0.0)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--before", help="a table of an earlier layout: print each of its classes' worst slack beside this one's")
+    parser.add_argument("--threshold", type=float, help="the slack under which this layout's paths were reported")
     arguments = parser.parse_args()
     paths = read_paths(arguments.paths)
     if not paths:
@@ -123,6 +125,18 @@ def main():
                         f"\t{worst['full_adders']}\t{worst['fanout']}\t{distance}\t{worst['launch']:.3f}"
                         f"\t{worst['capture']:.3f}\t{worst['launch'] - worst['capture']:+.3f}\t{worst['crpr']:.3f}"
                         f"\t{worst['end']}\n")
+    if arguments.before:
+        if arguments.threshold is None:
+            raise SystemExit("path classes: --before needs --threshold")
+        now = {}
+        for (end_unit, start_unit), members in classes.items():
+            now[(end_unit, start_unit)] = min(p["slack"] for p in members)
+        with open(arguments.before) as handle:
+            rows = [line.rstrip("\n").split("\t") for line in handle][1:]
+        for row in rows:
+            key = (row[0], row[1])
+            after = f"{now[key]:+.3f}" if key in now else f"over {arguments.threshold:+.2f}"
+            print(f"before/after\t{row[0]}\t{row[1]}\t{row[2]}\t{row[4]}\t{after}")
     print(f"path classes: {len(paths)} paths, {sum(1 for p in paths if p['slack'] < arguments.fail_below)} failing, "
           f"{len(classes)} classes")
     return 0
