@@ -293,6 +293,11 @@ clock-verdict-test:
 	python3 scripts/clock_verdict.py --pending $(CHECKS)/clock_verdict_test/pending slow=$(CHECKS)/clock_verdict_test/slow.tsv
 	printf 'other_row  missed\n' > $(CHECKS)/clock_verdict_test/pending
 	! python3 scripts/clock_verdict.py --pending $(CHECKS)/clock_verdict_test/pending slow=$(CHECKS)/clock_verdict_test/slow.tsv
+# Clock arrivals on the global routes, for judging a tree before detailed routing.
+.PHONY: clock-report-groute
+clock-report-groute: $(BUILD)/route/global.odb
+	mkdir -p $(CHECKS)/clock_groute
+	for corner in slow fast; do CORNER=$$corner STAGE_IN=$< $(PNR) flow/groute_clock_report.tcl > $(CHECKS)/clock_groute/$$corner.log 2>&1 || { tail -5 $(CHECKS)/clock_groute/$$corner.log; exit 1; }; grep -h '^groute clock report' $(CHECKS)/clock_groute/$$corner.log; done
 # The trunk drawn in the picture ends at the buffers of level TRUNK_LEVEL (4 unless given).
 clock-picture: $(CLOCK_DEF)
 	mkdir -p $(CHECKS)/clock
