@@ -477,6 +477,32 @@ cell area, um2               2,544,487          2,545,597          2,551,795    
 
 With 2.0 ns of margin every class keeps over 2.6 ns of logic slack, which leaves about 1 ns after the scan flops, the derates and the wires of the 1.3 layout. That is enough for every class without a register stage, so the RTL, the cycle behaviour at the ports and the latency (40,901 cycles in the workload run) stay as in release 1.3. The cells rise by 8.3% and the standard-cell area by 3.6% (452,770 to 469,157 um2 of the 2,560,874 um2 with the macros).
 
+Clock tree
+~~~~~~~~~~
+
+Every worst path of the starting point pays 0.3 to 0.5 ns for the clock: the 5% derates act on the 4.0 to 4.5 ns of tree that its two registers do not share. On the first 2.0 layout, with release 1.3's tree, the clock report gives 4.91 ns of insertion at ss and 0.48 / 0.20 ns of skew at ss / ff, and the tree has 16 levels. We read the tree level by level. The tree builder joins the 516 loads of the pin buffer in pairs through 201 leaf buffers, and the deepest branch lies under the unit gate copies, whose loads spread up to 958 um (the SOVA gate's third copy), 2.25 ns below the gate. The builder pads every other branch to that depth. The router's detours round EQ that set release 1.3's skew do not appear on the 2.0 global routes: no clock net carries more than 415 um over its length.
+
+We tried these changes on the global routes of that layout, each against the same placement:
+
+============================================================ ============ ============ ============ ===========
+Change                                                       Insertion    Skew ss      Skew ff      Setup
+============================================================ ============ ============ ============ ===========
+release 1.3's tree                                           4.883 ns     0.487 ns     0.282 ns     +0.407 ns
+a root buffer for each region between the macros             6.201 ns     0.601 ns     0.398 ns     +0.254 ns
+clock nets held near their span at global route             4.883 ns     0.487 ns     0.282 ns     +0.407 ns
+unit gate copies of at most 16 loads within 150 um           5.262 ns     0.420 ns     0.266 ns     -0.073 ns
+the same, and register gates split at 10 flops               6.114 ns     0.505 ns     0.314 ns     +0.406 ns
+larger sink clusters of the tree builder                     4.751 ns     0.503 ns     0.311 ns     +0.286 ns
+trunk nets on met3 and met4, with and without the trunk rule 5.472 to     0.469 to     0.233 to     +0.068 to
+                                                             5.684 ns     0.836 ns     0.387 ns     +0.411 ns
+============================================================ ============ ============ ============ ===========
+
+A root inside each region adds the regions' own trees below the roots, and more gate copies deepen the top of the tree by more than they save below the gates. Holding each clock net near its span at global route changes nothing, because no clock net detours on this placement. Larger clusters save 359 buffers and 2.2 mW, but leave 288 ps of transition at the sinks, over the 0.25 ns aim. Trunk nets on the upper layers carry more capacitance than the buffers drive well.
+
+The change that we kept removes a gate level. Design review G13 found that behind the register gates the unit gates of the equalizer, the SOVA and the RS decoder saved only the edges of the flops they drove directly, about 0.4 mW, and these gates are closed in only 7% to 12% of the workload's cycles. From release 2.0 those three units run on the free clock, and the re-estimator, whose gate is closed in 94% of the cycles, keeps its own. The tree then has 13 levels and 1,133 buffers instead of 16 and 1,365, with 4.34 ns of insertion and 0.41 / 0.16 ns of skew on the routed layout, and closure setup rises from +0.518 to +0.813 ns. Power at 80 MHz stays at 87.5 mW: the clock group falls by 1.4 mW and the sequential and combinational groups rise by 0.8 and 0.7 mW. The RTL change removes four registers (three busy flags and the top's copy of gate_enable) and three gates, and the ports' cycle behaviour is unchanged.
+
+The tree misses its own targets (3.5 ns, 0.20 ns and 0.10 ns) but is no worse than release 1.2's (4.72, 0.46 and 0.17 ns), and the SRAM pins lie within 0.14 ns of the registers' mean. The figures of every trial are in run record 19.
+
 The layout figures of each class on the 2.0 layouts are in run record 19, with the clock trials.
 
 Power at two grades

@@ -196,3 +196,23 @@ One row per run that reached a stage worth recording. Slack is in ns at the slow
      - 0
      - 6.08
      - `17_release_1.3_signoff.rst`
+   * - 18
+     - release 1.3's layout timed at 90 MHz by sign-off's timing checks, the starting point of release 2.0
+     - sign-off timing alone (SIGNOFF FAIL on setup in func at ss)
+     - -0.618 (sign-off)
+     - -59.9
+     - 0.139 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `18_speed_grade_start.rst`
+   * - 19
+     - release 2.0 trials: synthesis at 11.111 ns with and without margin, the clock tree trials, three unit gates removed, second placement
+     - routed and extracted, closure reports; sign-off timing and power on two layouts
+     - 0.813 (sign-off)
+     - 0
+     - 0.133 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `19_speed_grade_trials.rst`
