@@ -34,6 +34,7 @@ SCAN_SHIFT = POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/scan_shift.sh
 XCHECK = POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/xcheck.sh
 ACTIVITY = POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/activity.sh
 BENCH_PERIOD = POPPY=$(POPPY) tools/bench_period.sh
+PORT_TRACE = POPPY=$(POPPY) tools/port_trace.sh
 
 # INSTALLATION
 # The kit, the sign-off command and these tools come with the machine and have no package.
