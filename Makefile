@@ -322,7 +322,12 @@ unit-rs:
 .PHONY: bench-90
 bench-90:
 	$(BENCH_PERIOD) 11.111 $(CHECKS)/bench_90
-checks: bench-90 scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture pin-picture pin-check activity model-test unit-rs
+# Every output change in every bench run, on release 1.3's RTL and on this one; the two must be equal cycle by cycle.
+PORT_TRACE_BEFORE ?= f5e9167
+.PHONY: port-trace
+port-trace:
+	$(PORT_TRACE) $(PORT_TRACE_BEFORE) HEAD $(CHECKS)/port_trace
+checks: bench-90 port-trace scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture pin-picture pin-check activity model-test unit-rs
 
 # SIGN-OFF
 # The block is built from a clean build to GDS and judged in one whole sign-off run, with its log in the build folder.
