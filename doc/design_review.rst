@@ -246,8 +246,8 @@ The power plan and the clock tree plan of release 1.2 (specification, sections "
    * - G13
      - note
      - Behind the register gates, the equalizer, SOVA and RS unit gates now save only the edges of the flops they drive directly, about 0.4 mW, against the cost of their copies.
-     - The unit gates stay, as the plan asks. Recorded for a later release.
-     - Activity check (make activity): every register gate behind a unit gate is closed whenever the unit gate is.
+     - The unit gates stayed in releases 1.2 and 1.3. Release 2.0 removes the equalizer's, the SOVA's and the RS decoder's for a shorter clock tree (specification, "Speed grade"; findings T1 to T6).
+     - Activity check (make activity): every register gate behind a unit gate is closed whenever the unit gate is; make clock-report and sign-off power on the 2.0 layout.
    * - G14
      - note
      - The SRAM model holds its read data while its clock is stopped, and reads, writes and the wrapper's collision assertion behave. A bench that drives requests from a non-blocking assignment in an initial process after a clock edge sees the gated edge after the update in Verilator.
@@ -269,3 +269,113 @@ The power plan and the clock tree plan of release 1.2 (specification, sections "
      - This entry. The bound is a target of the clock report and is listed in signoff/pending where missed.
      - make clock-report.
 
+
+Review of the release 2.0 speed grade plan
+------------------------------------------
+
+The speed grade plan (specification, section "Speed grade", with its starting point, causes, fixes, budgets and power estimate) went to a reviewer who had no part in it, with the requirements, the specification, the interface note and the 90 MHz limits alone. The reviewer recomputed the plan's budgets and figures and worked cases through the port budgets, the clock gates behind input ports, hold at ff with a faster netlist, the tree, the power estimate and the relation between the two grades, the period variable, the crossings and the SRAM reads. S1 to S10 are the findings. The figures of the 2.0 layouts come from run record 19: the first layout with the plan's fix and the release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - S1
+     - high
+     - The 90 MHz estimate of 97.9 mW leaves 2.1 mW under the 100 mW ceiling. The same method was 4.2 mW low for release 1.2, and its clock line 19% low, which would put release 2.0 at 101.8 to 102.7 mW.
+     - The goals stay as set. The first 2.0 layout draws 93.9 mW at 90 MHz and 87.5 mW at 80 MHz, under the estimate in every group, because the faster netlist needs fewer repair buffers and the new placement a smaller tree (clock 19.6 mW against 20.2 estimated).
+     - Sign-off power at both grades on every 2.0 layout (run records 19 and 20).
+   * - S2
+     - medium
+     - The 80 MHz goal rises from 90 to 92.9 mW, and both goals come from the ceiling rather than from the estimate.
+     - The 90 MHz goal is the estimate with 2.5% kept, which reaches the ceiling, and the 80 MHz goal follows by the relation; the specification states what the 80 MHz grade gives up and why. The measured 87.5 mW at 80 MHz is also under release 1.3's goal of 90 mW.
+     - Sign-off power, goals check, at both grades.
+   * - S3
+     - medium
+     - The plan does not say which activity the 90 MHz power and drop runs use. Activity taken at 12.5 ns would understate 90 MHz power by 6.9 mW. The crossings and reset tests have only run at the 80 to 20 MHz ratio.
+     - The 90 MHz configuration's power run simulates the workload at 11.111 ns (``power.workload``). ``make bench-90`` runs all twelve bench runs on the RTL with the core clock at 11.111 ns. The two measured powers agree with the relation within 0.05 mW (87.516 mW measured against 87.466 mW from 93.887 mW).
+     - ``make bench-90`` (12 of 12 pass, latency 40,901 cycles); sign-off power and drop at both grades.
+   * - S4
+     - medium
+     - The clock gate enables behind ``descriptor_valid`` (-0.043 ns) and ``byte_ready`` (+0.141 ns) start at held pin buffers and meet gates clocked 1.1 ns early, which synthesis with ideal clocks never sees.
+     - The layout's repair at 11.111 ns upsizes their logic. On the 2.0 layout no path from an input port to a gate enable lies under +1.0 ns.
+     - Sign-off setup in func at ss; run record 19's path classes.
+   * - S5
+     - medium
+     - The output budget leaves 4.936 ns after the edge, so a port register clocked late fails, and the synthesis margin does nothing for it.
+     - None needed at 2.0's insertion. The output budgets keep +1.17 ns on the 1.3 layout at 11.111 ns and +2.14 ns on the 2.0 layout at ss.
+     - Sign-off output setup in func at ss (run records 18 and 19).
+   * - S6
+     - medium
+     - The plan keeps release 1.3's tree, with 1.16 ns of skew from a clock net routed round EQ; a late register of that net in the class with least slack would end at +0.18 ns. Hold keeps only 0.039 ns over its +0.10 ns target.
+     - The tree was planned again from its levels (specification, "Speed grade"). On the first 2.0 placement no clock net carried more than 415 um over its span at global route, so the detour was gone, and of the trials only the removal of the equalizer, SOVA and RS unit gates helped (G13). The release layout's tree measures 4.34 ns of insertion and 0.41 / 0.16 ns of skew at ss / ff, within release 1.2's, and sign-off hold is +0.133 ns at ff. The tree's own targets stay missed and listed.
+     - ``make clock-report``; sign-off hold at ff in every mode at both grades.
+   * - S7
+     - medium
+     - Repair at 11.111 ns with no margin would leave the 282 endpoints between 0 and +0.20 ns short of the +0.20 ns target.
+     - The tree stage repairs setup with a 0.05 ns margin and hold with 0.15 ns. On the 2.0 layout sign-off setup is +0.518 ns at ss, with no endpoint under +0.20 ns, and hold +0.122 ns at ff.
+     - Sign-off slack; run record 19's path classes under +1.0 ns.
+   * - S8
+     - medium
+     - The period variable defaults to 12.5 ns, so any step that does not pass it times at 80 MHz, which is how release 1.3 came to be repaired for 12.5 ns only. The mode table still gave func at 12.5 ns.
+     - The default stays, as the 80 MHz grade's constraints. The Makefile passes 11.111 ns to every flow stage, and the placed-layout check fails a flow that timed ``clk`` at any other period (seen to fail at 12.5 ns in CI). CI runs early sign-off with both configurations. The mode table gives both periods and where the crossing and reset bounds run.
+     - CI: placed-layout check and its failing case; early sign-off at both grades.
+   * - S9
+     - low
+     - SRAM reads get 0.694 ns less at 90 MHz, no fix acts on them, and the plan gave no figure.
+     - Listed by port in run records 18 and 19, as estimates on the typical-only views: 3.19 ns or more on the 1.3 layout, 3.13 ns or more on the 2.0 layout.
+     - Path classes' SRAM read report.
+   * - S10
+     - low
+     - Arithmetic: the 1.3 at 90 MHz column added to 96.0, 1.083 x 1.05 is 13.7% and not 15%, and the 0.6% area rise included the macros (standard cells rise 3.6%).
+     - Corrected in the specification before any 2.0 layout was judged (leakage lies inside the groups, estimate 97.6 mW). The goals did not change.
+     - None.
+
+Review of the release 2.0 unit gate removal
+-------------------------------------------
+
+The removal of the equalizer, SOVA and RS unit gates came from the clock tree trials, after the plan's review, and changes the clock architecture, so it went to another reviewer who had no part in it, with the requirements, the specification, the block control section, the interface note and the RTL change. The reviewer worked resets, the first edges of a pass, the estimate window, scan, the register field and the power figures through the change. T1 to T6 are the findings. Checked without a fault: the removal of exactly four registers and three gates, CONTROL's reset value, the re-estimator gate's enable and test enable, the resets of every unit register, shift, capture and the reset bypass, and the tree against release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - T1
+     - medium
+     - G13's 0.4 mW holds only while blocks arrive back to back. Between blocks the removed gates were closed, and the flops that they alone gated now take every edge, several mW by the specification's averages; the share of register clock pins behind a gate falls.
+     - Measured and stated in the specification ("Speed grade", "Clock tree"): 779 flops of the three units stand in banks too small for a register gate, 3.1 mW at 80 MHz by their workload instance powers, the most that idle adds; 88.1% of register clock pins behind a gate against 96.3%. The tree is kept, because the goals are set on the sustained workload. No RTL change was made to gate these flops.
+     - Sign-off power at both grades (workload); make clock-report (pins behind a gate). No idle power run was made.
+   * - T2
+     - medium
+     - The claim that the ports' cycle behaviour is unchanged had no covering run. In the first edges of a pass and in the estimate window the three units are now clocked where release 1.3 held them, so their state may differ.
+     - A run now covers it: every output change of every bench run on release 1.3's RTL and on this one, compared cycle by cycle, is equal in all twelve runs. The check is seen to fail in nine runs on a version with one more settle cycle per pass.
+     - ``make port-trace`` (in make checks).
+   * - T3
+     - low
+     - The kept tree's figures were quoted on the routed layout while the trials ran on one placement's global routes; the setup gain (+0.295 ns) is more than the derates on 0.57 ns less insertion can give, and the kept tree's sink transition and hold were not given.
+     - The release layout's global-route figures are a row of run record 19's trial table (4.307 ns, 0.351 / 0.250 ns). The specification says that the two layouts differ in placement too and that under 0.06 ns of the gain comes from the derates, and gives the sink transition (0.215 ns) and hold (+0.133 ns).
+     - make clock-report-groute; make clock-report; sign-off timing (run record 20).
+   * - T4
+     - low
+     - The path-class table's skew column is not after the reconvergence credit, as its text said, so the clock's net cost per class is 0.07 to 0.40 ns, not 0.3 to 0.5 ns.
+     - The text now gives skew and credit apart and the net cost per class; the column is the derated launch less capture arrival, as the script computes it.
+     - scripts/path_classes.py on run records 18 and 19.
+   * - T5
+     - low
+     - Parts of the specification still described four unit gates: the gate table, step 2 of the tree, the power section, the estimate's premises, the RS gate's enable, and the kept ``gated_clk`` ports.
+     - Corrected; the estimate is marked as written for the plan's first form, with the goals unchanged, and the ``gated_clk`` ports are kept so that the units and their unit benches keep their interfaces.
+     - None.
+   * - T6
+     - low
+     - The interface note did not record that CONTROL.gate_enable changed meaning, and gave ``clk`` as 80 MHz only. The field has no effect at a port, so mutants of the re-estimator gate's enable would survive the port-level bench.
+     - Recorded in the interface note, and ``clk`` is given by grade. No assertion was added: the re-estimator gate's closed fraction is measured by make activity, which does not fail on a changed fraction, and the default mutant draw drew no mutant there.
+     - make activity; the +test=registers readback.

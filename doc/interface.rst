@@ -9,7 +9,7 @@ Ports
 =====================  ====  =====  ==========  =====  ==========================================
 Port                   Dir   Width  Clock       Edge   Function
 =====================  ====  =====  ==========  =====  ==========================================
-``clk``                in    1                  north  core clock, 80 MHz
+``clk``                in    1                  north  core clock, 90 or 80 MHz by grade
 ``rst_n``              in    1      async       north  core reset, active low
 ``sample_valid``       in    1      clk         west   sample word offered
 ``sample_data``        in    24     clk         west   sample word
@@ -186,6 +186,8 @@ Bits     Field               Reset    Meaning
 6        gate_enable         1        the re-estimator's clock gate closes while it is idle
 15:7     reserved            0        read as 0
 =======  ==================  =======  ========================================================
+
+From release 2.0 gate_enable acts on the re-estimator's clock gate alone, because the equalizer, the SOVA and the RS decoder run on the free clock. Its reset value, readback and the copy while no block decodes are unchanged, and no port shows the field.
 
 Reads of unlisted addresses return 0 and are acknowledged. Writes to read-only or unlisted addresses are acknowledged and ignored.
 

@@ -182,9 +182,9 @@ Clocks, resets and modes
 
 ``clk`` runs every unit but the register ring. ``ring_clk`` runs the ring's shift register, its registers and counters, and is asynchronous to ``clk``. Each reset passes through a three-flop reset synchronizer in its own domain, on assertion as well as on release: the second flop resets the port registers synchronously and the third resets the logic behind them asynchronously, one edge later. The configuration and status crossings are described in the interface note. Every signal that crosses enters its domain through a two-flop synchronizer, or is held data qualified by one.
 
-The re-estimator has one ``clock_gate`` (sky130_fd_sc_hd__sdlclkp) for its idle state, with ``scan_en`` as its test enable. The gate is open while CONTROL.gate_enable is 0, and otherwise while ``estimate_select`` is high. Up to release 1.3 the equalizer, the SOVA and the RS decoder had such a gate too, open from ``pass_start`` to their ``done`` pulse. From release 2.0 they run on the free clock, because the register gates behind them already close almost every bank they drove and each unit gate added a level to the tree (design review G13, section "Speed grade").
+The re-estimator has one ``clock_gate`` (sky130_fd_sc_hd__sdlclkp) for its idle state, with ``scan_en`` as its test enable. The gate is open while CONTROL.gate_enable is 0, and otherwise while ``estimate_select`` is high. Up to release 1.3 the equalizer, the SOVA and the RS decoder had such a gate too, open from ``pass_start`` to their ``done`` pulse, the RS decoder's also while the SOVA was busy. From release 2.0 they run on the free clock, because the register gates behind them already close almost every bank they drove and each unit gate added a level to the tree (design review G13, section "Speed grade").
 
-Like the other CONTROL fields, gate_enable is copied only while no block decodes. The equalizer, the SOVA and the RS decoder keep two clock inputs, ``clk`` for their memory wrappers and ``gated_clk`` for their other registers, and from release 2.0 the top drives both from ``clk``. From release 1.2 each SRAM port's clock is gated by its own select inside the wrapper, and register banks get gates of their own at synthesis (section "Power"). Release 1.1's sign-off power run showed the SRAMs' Liberty charging every clock edge while the ports were idle in 65% of the cycles, which is why the rule that SRAM clock pins are never gated was dropped. Every register behind a unit gate resets asynchronously from ``logic_rst_n``, so a closed gate never holds off its reset. Port registers that reset synchronously from ``port_rst_n`` may stand behind a register gate, whose enable then includes the reset. EQ's port 0 request registers also stay on ``clk``, because descriptor and re-estimator writes arrive while the equalizer is idle. The frame store has no gate, because it takes samples and descriptors whenever they are offered.
+Like the other CONTROL fields, gate_enable is copied only while no block decodes. The equalizer, the SOVA and the RS decoder keep two clock inputs, ``clk`` for their memory wrappers and ``gated_clk`` for their other registers, and from release 2.0 the top drives both from ``clk``, so that the units and their unit benches keep their interfaces. From release 1.2 each SRAM port's clock is gated by its own select inside the wrapper, and register banks get gates of their own at synthesis (section "Power"). Release 1.1's sign-off power run showed the SRAMs' Liberty charging every clock edge while the ports were idle in 65% of the cycles, which is why the rule that SRAM clock pins are never gated was dropped. Every register behind a unit gate resets asynchronously from ``logic_rst_n``, so a closed gate never holds off its reset. Port registers that reset synchronously from ``port_rst_n`` may stand behind a register gate, whose enable then includes the reset. EQ's port 0 request registers also stay on ``clk``, because descriptor and re-estimator writes arrive while the equalizer is idle. The frame store has no gate, because it takes samples and descriptors whenever they are offered.
 
 ======= ============================== ================== ========== =====================
 Mode    Case analysis                  clk                ring_clk   crossing, reset bound
@@ -351,7 +351,7 @@ Three measures take these edges away:
 
 - Register banks. Synthesis turns the load enable of a bank of at least four bits into a clock gate (sky130_fd_sc_hd__sdlclkp_4, sg13g2_slgcp_1 on IHP) and drops the bank's enable multiplexers. The smallest bank is four bits because a gate's own clock pin and latch cost about as much as two flops' clock pins, so four bits pay even when the enable is low in only half the cycles, and the removed multiplexers pay for the gate's area from two bits on. The first synthesis gave 511 gates for 6,939 bits; 516 bits in smaller sets and 11 with a late enable keep their multiplexers, and the cells fell from 50,069 to 42,497. Synthesis ties the gates' test enable low, and the layout connects it to ``scan_en``, so shift clocks every flop. Some gates stand in front of port registers that reset synchronously from the port reset, which synthesis folds into the gate's enable. The ring domain has no gate.
 - SRAM ports. Each memory wrapper gates each port's clock with that port's select, through ``clock_gate``. The select of a cycle is the same signal that the macro samples at the edge, and it must reach the gate's latch before that edge, so its path is timed as a clock gating check. The test enable of these gates is tied low. In shift a port is then clocked exactly when its scrambled select is high, which is what an ungated port did, so the SRAM contents are not kept over shift in either case. In capture a scanned select and write can write the SRAM at the capture edge, as before.
-- Unit gates. The four idle gates of the equalizer, the SOVA, the RS decoder and the re-estimator stay as they are. The register gates of these units stand behind them. From release 2.0 only the re-estimator's remains (section "Speed grade").
+- Unit gates. The four idle gates of the equalizer, the SOVA, the RS decoder and the re-estimator stayed in releases 1.2 and 1.3, with the register gates of these units behind them. From release 2.0 only the re-estimator's remains (section "Speed grade").
 
 The SRAM saving rests on the typical-only SRAM views, which charge one energy per clock edge in every state of the select. Release 1.2's power ceiling is 100 mW, 20% under release 1.1. Before the first layout was judged, we estimated release 1.2 by group from release 1.1's instance powers and the fractions above. The SRAM Liberty part falls to 10.5 mW with each port's share scaled by its open fraction. We let the flops keep their data power and lose their clock-pin power in the closed cycles, which we took as 85% of a flop's power, and booked about 600 gates at 1.8 mW with them. The clock tree has more buffers behind the gates but fewer edges on them. The combinational logic loses the enable multiplexers. The review of this plan found that the sequential line counts the closures of the unit gates that release 1.1 already had, and that sign-off books the gates under clock (findings G1 and G2 in the design review), so the estimate's lines are rough although its total proved close:
 
@@ -381,7 +381,8 @@ The ``clk`` pin is on the north edge near the middle of the die, and drives only
 ============== ===== ================================================ ===============
 Gate           Count Drives                                           Test enable
 ============== ===== ================================================ ===============
-unit           4     the registers and register gates of one unit     ``scan_en``
+unit           1     the registers and register gates of the          ``scan_en``
+                     re-estimator (4 up to release 1.3)
 register bank  511   4 to 16 flops of one bank                        ``scan_en``
 SRAM port      18    one macro clock pin                              low
 ============== ===== ================================================ ===============
@@ -389,7 +390,7 @@ SRAM port      18    one macro clock pin                              low
 The tree is built in the clock tree stage, after detailed placement, in this order:
 
 1. Every register and SRAM port gate moves to the centroid of the clock pins it drives, clear of the macros. A register gate whose flops lie more than 150 um apart, often on two sides of a macro, is copied once for each compact group of them, with the same enable and test enable, and each copy goes to its group's centroid.
-2. A unit gate drives up to 900 loads spread over its unit, so it is copied once for every cluster of about 30 of its loads, each copy at its cluster's centroid.
+2. The re-estimator's unit gate drives up to 900 loads spread over the unit, so it is copied once for every cluster of about 30 of its loads, each copy at its cluster's centroid. Up to release 1.3 the equalizer's, the SOVA's and the RS decoder's gates were copied the same way.
 3. The tree builder builds the whole network from the pin buffer's output in one run, with clkbuf_4, clkbuf_8 and clkbuf_16 and a clkbuf_16 as its first buffer, and a skew bound of 100 ps. It takes the delay behind each gate into account, so branches behind gates and free branches are balanced against each other.
 4. Every buffer and gate of the tree, found from the pin, is held against the timing repairs that follow, so the tree keeps the sizes it was balanced with.
 5. Every clock net above the leaf level gets a non-default rule of double width and spacing on met3 and met4. Limiting the rule to the top six levels was tried for release 1.3 (run record 16): it lowered the routed skew but raised the power by 0.9 mW, over the goal.
@@ -420,7 +421,7 @@ Release 2.0 adds a 90 MHz grade: ``clk`` at 11.111 ns at ss_100C_1v60 with 5% OC
 Starting point
 ~~~~~~~~~~~~~~
 
-The release 1.3 layout, timed by sign-off at 11.111 ns (run record 18), misses setup at ss by 0.618 ns on 348 of 19,227 endpoints, and 630 endpoints lie under +0.20 ns. Hold (+0.139 ns at ff), shift, capture, the crossing and reset bounds and the port budgets pass. ``scripts/path_classes.py`` sorts the 630 paths by the units of their endpoint and startpoint. For the worst path of each class it gives the cells on the data path, the full adders among them, the largest fanout, the distance between the two registers, and how much later the launch clock arrives than the capture clock with derates, after the reconvergence credit:
+The release 1.3 layout, timed by sign-off at 11.111 ns (run record 18), misses setup at ss by 0.618 ns on 348 of 19,227 endpoints, and 630 endpoints lie under +0.20 ns. Hold (+0.139 ns at ff), shift, capture, the crossing and reset bounds and the port budgets pass. ``scripts/path_classes.py`` sorts the 630 paths by the units of their endpoint and startpoint. For the worst path of each class it gives the cells on the data path, the full adders among them, the largest fanout, the distance between the two registers, how much later the launch clock arrives than the capture clock with derates (skew), and the reconvergence credit that gives part of it back (CRPR):
 
 ================================== ================================== ==== ====== ======= ====== === ====== ======== ===== =====
 Endpoint unit                      Startpoint unit                    Fail < 0.2  Worst   Levels FA  Fanout Distance Skew  CRPR
@@ -448,7 +449,7 @@ Reading the worst paths of each class gives four causes, which every class share
 
 - Logic built for 12.5 ns. Synthesis reported 3.2 ns to spare at 12.5 ns for a build for speed and traded it for area, so sums and compares are ripple chains of fa_1 cells, about 1 ns each at ss: six in a row in the estimator's energy sums, eleven in the demapper's products, seven in the equalizer's address arithmetic. The ACS recursion and the RS engine have no adders on their worst paths but 23 to 29 levels of small gates behind fanouts of 17 to 23.
 - Scan flops. Synthesis maps plain flops, and the flow swaps every flop for a scan flop after the floorplan. An sdfrtp_2 takes about 0.2 ns more from clock to output than the dfrtp_1 that synthesis timed, and 0.33 ns more setup, so every register-to-register path loses about 0.5 ns that synthesis never saw.
-- Clock derates. The registers' clock arrives 4.0 to 4.5 ns after the edge at ss. With 5% late and early derates the launch of each worst path counts 0.32 to 0.52 ns later than its capture, after a reconvergence credit of only 0.11 to 0.37 ns, because the two registers share only the first 1.1 to 3.7 ns of the tree. Of that, 0.1 ns or less is real skew between the two registers.
+- Clock derates. The registers' clock arrives 4.0 to 4.5 ns after the edge at ss. With 5% late and early derates the launch of each worst path counts 0.32 to 0.52 ns later than its capture, and the reconvergence credit gives back only 0.11 to 0.37 ns of it, because the two registers share only the first 1.1 to 3.7 ns of the tree. The net cost is 0.07 to 0.40 ns a class (0.07 ns for the two demapper classes, 0.40 ns for the equalizer's walk from the block registers). Of the skew, 0.1 ns or less is real skew between the two registers.
 - Distance. The block registers of ``u_block_control`` reach the re-estimator's walk 863 um away and the equalizer's walk 483 um away, and the estimator's worst path spans 753 um. These wires add 0.3 to 0.6 ns with their repair buffers. The other classes lie within 42 to 302 um.
 
 The release 1.3 layout was also repaired for 12.5 ns only, so none of these paths had been upsized.
@@ -475,12 +476,12 @@ cells                        42,497             43,032             44,416       
 cell area, um2               2,544,487          2,545,597          2,551,795          2,560,874
 ============================ ================== ================== ================== ==================
 
-With 2.0 ns of margin every class keeps over 2.6 ns of logic slack, which leaves about 1 ns after the scan flops, the derates and the wires of the 1.3 layout. That is enough for every class without a register stage, so the RTL, the cycle behaviour at the ports and the latency (40,901 cycles in the workload run) stay as in release 1.3. The cells rise by 8.3% and the standard-cell area by 3.6% (452,770 to 469,157 um2 of the 2,560,874 um2 with the macros).
+With 2.0 ns of margin every class keeps over 2.6 ns of logic slack, which leaves about 1 ns after the scan flops, the derates and the wires of the 1.3 layout. That is enough for every class without a register stage, so the data paths, the cycle behaviour at the ports and the latency (40,901 cycles in the workload run) stay as in release 1.3. The only RTL change of release 2.0 is in the clock tree (section "Clock tree" below), and ``make port-trace`` shows the outputs of every bench run equal to release 1.3's cycle by cycle. The cells rise by 8.3% and the standard-cell area by 3.6% (452,770 to 469,157 um2 of the 2,560,874 um2 with the macros).
 
 Clock tree
 ~~~~~~~~~~
 
-Every worst path of the starting point pays 0.3 to 0.5 ns for the clock: the 5% derates act on the 4.0 to 4.5 ns of tree that its two registers do not share. On the first 2.0 layout, with release 1.3's tree, the clock report gives 4.91 ns of insertion at ss and 0.48 / 0.20 ns of skew at ss / ff, and the tree has 16 levels. We read the tree level by level. The tree builder joins the 516 loads of the pin buffer in pairs through 201 leaf buffers, and the deepest branch lies under the unit gate copies, whose loads spread up to 958 um (the SOVA gate's third copy), 2.25 ns below the gate. The builder pads every other branch to that depth. The router's detours round EQ that set release 1.3's skew do not appear on the 2.0 global routes: no clock net carries more than 415 um over its length.
+Every worst path of the starting point pays 0.07 to 0.40 ns for the clock net of the reconvergence credit: the 5% derates act on the 0.4 to 3.4 ns of tree that its two registers do not share. On the first 2.0 layout, with release 1.3's tree, the clock report gives 4.91 ns of insertion at ss and 0.48 / 0.20 ns of skew at ss / ff, and the tree has 16 levels. We read the tree level by level. The tree builder joins the 516 loads of the pin buffer in pairs through 201 leaf buffers, and the deepest branch lies under the unit gate copies, whose loads spread up to 958 um (the SOVA gate's third copy), 2.25 ns below the gate. The builder pads every other branch to that depth. The router's detours round EQ that set release 1.3's skew do not appear on the 2.0 global routes: no clock net carries more than 415 um over its length.
 
 We tried these changes on the global routes of that layout, each against the same placement:
 
@@ -501,6 +502,10 @@ A root inside each region adds the regions' own trees below the roots, and more 
 
 The change that we kept removes a gate level. Design review G13 found that behind the register gates the unit gates of the equalizer, the SOVA and the RS decoder saved only the edges of the flops they drove directly, about 0.4 mW, and these gates are closed in only 7% to 12% of the workload's cycles. From release 2.0 those three units run on the free clock, and the re-estimator, whose gate is closed in 94% of the cycles, keeps its own. The tree then has 13 levels and 1,133 buffers instead of 16 and 1,365, with 4.34 ns of insertion and 0.41 / 0.16 ns of skew on the routed layout, and closure setup rises from +0.518 to +0.813 ns. Power at 80 MHz stays at 87.5 mW: the clock group falls by 1.4 mW and the sequential and combinational groups rise by 0.8 and 0.7 mW. The RTL change removes four registers (three busy flags and the top's copy of gate_enable) and three gates, and the ports' cycle behaviour is unchanged.
 
+The two layouts differ in placement as well as in the tree, because the netlist changed, so not all of the 0.295 ns of setup comes from the tree: the derates on 0.57 ns less insertion give back under 0.06 ns, and the rest comes from where the new placement put the worst paths (run record 19 has both layouts' classes). The sink transition stays at 0.215 ns at ss and sign-off hold at +0.133 ns at ff.
+
+The removal has a cost that the workload does not show. Of the three units' flops, 779 stand in banks too small for a register gate (384 of them are the SOVA output buffer's 3-bit entries) and were gated only by their unit gate. In the workload those gates were open 88% to 93% of the cycles, so the workload power hardly moves, but between blocks these flops now take every clock edge: 3.1 mW at 80 MHz by their instance powers in the workload, which is the most an idle block can add. Of the 8,814 register clock pins of ``clk``, 7,763 (88.1%) stand behind a gate, against 96.3% in release 1.3. The power goals are set on the sustained workload, and we took the tree over the idle saving.
+
 The tree misses its own targets (3.5 ns, 0.20 ns and 0.10 ns) but is no worse than release 1.2's (4.72, 0.46 and 0.17 ns), and the SRAM pins lie within 0.14 ns of the registers' mean. The figures of every trial are in run record 19.
 
 The layout figures of each class on the 2.0 layouts are in run record 19, with the clock trials.
@@ -515,7 +520,7 @@ One layout has a power figure at each grade. The nine SRAMs at 4 mW each and the
 - clock: the tree keeps release 1.3's structure and sinks, so only the clock scales.
 - combinational: 8.3% more cells from the synthesis margin and about 5% more switched capacitance from the repair at 11.111 ns, together 13.7%.
 
-Sign-off books the leakage (0.1 mW) inside the groups, so the groups add up to the total:
+This estimate was written for the plan's first form, with release 1.3's tree and its four unit gates; the removal of three of them came later, from the clock tree trials, and is measured below. Sign-off books the leakage (0.1 mW) inside the groups, so the groups add up to the total:
 
 ============== ============ ============ ============ ============
 Group          1.3 at 80    1.3 at 90    2.0 at 90    2.0 at 80

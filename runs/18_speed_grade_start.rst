@@ -54,7 +54,7 @@ u_frame_store.u_sample_writer     u_frame_store.u_descriptor_parser 0    1      
 u_equalizer                       u_equalizer.u_walk                0    2       +0.188 11     7  7      70          4.414  3.994   0.269
 ================================= ================================= ==== ======= ====== ====== == ====== =========== ====== ======= =====
 
-Every worst path launches 0.32 to 0.52 ns later than it captures, and most of that is the 5% late and early derates on 4.0 to 4.5 ns of clock arrival, since the two registers share only the first 1.1 to 3.7 ns of the tree (credit 0.11 to 0.37 ns). The estimator's worst path::
+Every worst path launches 0.32 to 0.52 ns later than it captures, and most of that is the 5% late and early derates on 4.0 to 4.5 ns of clock arrival. The two registers share only the first 1.1 to 3.7 ns of the tree, so the reconvergence credit gives back only 0.11 to 0.37 ns, and the net cost is 0.07 to 0.40 ns a class. The estimator's worst path::
 
     4.478    clock network delay (propagated)
     0.947    product_sign[1][0]/Q (sdfrtp_2)
