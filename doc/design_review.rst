@@ -287,7 +287,7 @@ The speed grade plan (specification, section "Speed grade", with its starting po
    * - S1
      - high
      - The 90 MHz estimate of 97.9 mW leaves 2.1 mW under the 100 mW ceiling. The same method was 4.2 mW low for release 1.2, and its clock line 19% low, which would put release 2.0 at 101.8 to 102.7 mW.
-     - The goals stay as set. The first 2.0 layout draws 93.9 mW at 90 MHz and 87.5 mW at 80 MHz, under the estimate in every group, because the faster netlist needs fewer repair buffers and the new placement a smaller tree (clock 19.6 mW against 20.2 estimated).
+     - The goals stay as set. Both 2.0 layouts draw 93.9 mW at 90 MHz and 87.5 mW at 80 MHz, 3.7 mW under the estimate; on the first, with release 1.3's tree, the clock group is 19.6 mW against 20.2 mW estimated.
      - Sign-off power at both grades on every 2.0 layout (run records 19 and 20).
    * - S2
      - medium
@@ -302,12 +302,12 @@ The speed grade plan (specification, section "Speed grade", with its starting po
    * - S4
      - medium
      - The clock gate enables behind ``descriptor_valid`` (-0.043 ns) and ``byte_ready`` (+0.141 ns) start at held pin buffers and meet gates clocked 1.1 ns early, which synthesis with ideal clocks never sees.
-     - The layout's repair at 11.111 ns upsizes their logic. On the 2.0 layout no path from an input port to a gate enable lies under +1.0 ns.
+     - The layout's repair at 11.111 ns upsizes their logic. On both 2.0 layouts no path from an input port to a gate enable lies under +1.0 ns (+1.147 ns at worst on the release layout, from ``sample_valid``).
      - Sign-off setup in func at ss; run record 19's path classes.
    * - S5
      - medium
      - The output budget leaves 4.936 ns after the edge, so a port register clocked late fails, and the synthesis margin does nothing for it.
-     - None needed at 2.0's insertion. The output budgets keep +1.17 ns on the 1.3 layout at 11.111 ns and +2.14 ns on the 2.0 layout at ss.
+     - None needed at 2.0's insertion. The output budgets keep +1.17 ns on the 1.3 layout at 11.111 ns, and +2.14 and +1.34 ns on the first and the release 2.0 layouts at ss.
      - Sign-off output setup in func at ss (run records 18 and 19).
    * - S6
      - medium
@@ -317,7 +317,7 @@ The speed grade plan (specification, section "Speed grade", with its starting po
    * - S7
      - medium
      - Repair at 11.111 ns with no margin would leave the 282 endpoints between 0 and +0.20 ns short of the +0.20 ns target.
-     - The tree stage repairs setup with a 0.05 ns margin and hold with 0.15 ns. On the 2.0 layout sign-off setup is +0.518 ns at ss, with no endpoint under +0.20 ns, and hold +0.122 ns at ff.
+     - The tree stage repairs setup with a 0.05 ns margin and hold with 0.15 ns. Sign-off setup is +0.518 ns at ss on the first 2.0 layout and +0.813 ns on the release layout, with no endpoint under +0.20 ns, and hold +0.122 and +0.133 ns at ff.
      - Sign-off slack; run record 19's path classes under +1.0 ns.
    * - S8
      - medium
@@ -327,7 +327,7 @@ The speed grade plan (specification, section "Speed grade", with its starting po
    * - S9
      - low
      - SRAM reads get 0.694 ns less at 90 MHz, no fix acts on them, and the plan gave no figure.
-     - Listed by port in run records 18 and 19, as estimates on the typical-only views: 3.19 ns or more on the 1.3 layout, 3.13 ns or more on the 2.0 layout.
+     - Listed by port in run records 18 and 19, as estimates on the typical-only views: 3.19 ns or more on the 1.3 layout, 3.13 ns or more on the first 2.0 layout and 3.48 ns or more on the release layout.
      - Path classes' SRAM read report.
    * - S10
      - low

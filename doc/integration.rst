@@ -1,9 +1,23 @@
 Integration notes
 =================
 
-iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. The release for the chip is 1.3, which keeps the RTL, outline, pin edges and keep-out of release 1.2, places every pin from a pin map that later releases keep, and puts a buffer beside every pin. Its routed netlist holds 49,350 placed standard cells (fill, decap and taps aside) and nine SRAM macros. It runs its core at 80 MHz and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
+iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. The release for the chip is 2.0, which adds a 90 MHz speed grade on one layout that is signed off both at 90 MHz and at 80 MHz. It keeps release 1.3's outline, pin map, pin buffers, pin edges and keep-out, so the abstract keeps every pin. Its routed netlist holds 52,019 placed standard cells (fill, decap and taps aside) and nine SRAM macros. It runs its core at 90 or 80 MHz by grade and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
 
-Unless a figure names another source, it comes from release 1.3: ``make handoff`` on the working build whose whole sign-off run recorded the release figures (SIGNOFF PASS, run 17), whose layout the clean checkout of run 17 rebuilt byte for byte. The hand-off SPEF is sign-off's extraction of the same layout (the kit's calibre rules, maximum at ss_100C_1v60 and minimum at ff_n40C_1v95, with the kit's via resistances), and the hand-off sessions time each corner with the block's own constraints. Their worst setup slack at ss_100C_1v60 equals sign-off's (+0.770 against +0.771 ns). Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
+Unless a figure names another source, it comes from release 2.0: ``make handoff`` on the working build whose whole sign-off runs of both grades recorded the release figures (SIGNOFF PASS, run 20). The hand-off SPEF is sign-off's extraction of the same layout (the kit's calibre rules, maximum at ss_100C_1v60 and minimum at ff_n40C_1v95, with the kit's via resistances), and the hand-off sessions time each corner with the block's own constraints. Their worst setup slack at ss_100C_1v60 equals sign-off's at both grades (+0.813 ns at 90 MHz, +2.202 ns at 80 MHz). Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
+
+Speed grades
+------------
+
+The two grades differ only in the core clock's period and in the bounds that follow it:
+
+=======  ===========  ==========================================  ===============================
+Grade    ``clk``      Crossing and reset bounds                   Constraints
+=======  ===========  ==========================================  ===============================
+90 MHz   11.111 ns    11.111 ns                                   ``iliamna_fec_90.*.sdc``
+80 MHz   12.5 ns      12.5 ns                                     ``iliamna_fec.*.sdc``
+=======  ===========  ==========================================  ===============================
+
+The port budgets are the same in ns at both grades, because they are delays outside the block, and the test modes run at 40 ns in both. The layout, netlists, SPEF and timing views are one set for both grades. A top that runs the block at 80 MHz takes the 80 MHz SDC; the slack figures below give both.
 
 Outline and pins
 ----------------
@@ -21,7 +35,7 @@ south   none   0
 
 From release 1.3 the pins follow a pin map, which is part of the interface: later releases keep it. Each interface is one contiguous group on its edge, with its valid and ready pins first and its bus in bit order, at a pitch of 5.44 um on the west and east edges and 5.52 um on the north edge. The specification's floorplan section derives the groups' places and the pitch. Every pin centre lies on a routing track of its layer, and every signal pin is a 0.8 x 0.3 um rectangle (met3) or a 0.14 x 0.49 um rectangle (met2) touching the outline, with every edge on the 5 nm grid. The GDS carries each pin shape on the pin datatype and again on the drawing datatype, so the top's wires join them in the deck. Every pin's centre is listed at the end of these notes.
 
-Release 1.3's abstract replaces release 1.2's. Every pin keeps its edge, layer and width, the met2 pins are 5 nm deeper, and every pin moves along its edge. Pin centres by group, from the two releases' routed layouts:
+Release 2.0's abstract keeps every pin of release 1.3, with the same layer and rectangle; only the antenna figures of four inputs (``sample_data[23]``, ``scan_en``, ``status_ready``, ``test_mode``) change, because their nets inside the block changed. Release 1.3's abstract replaced release 1.2's. Every pin keeps its edge, layer and width, the met2 pins are 5 nm deeper, and every pin moves along its edge. Pin centres by group, from the two releases' routed layouts:
 
 ==============  ===========================  ===========================
 Group           Release 1.2 (um)             Release 1.3 (um)
@@ -69,36 +83,36 @@ The block routes its signals on met1 to met4 and its grid on met1, met4 and met5
 Clocks
 ------
 
-``clk`` and ``ring_clk`` each have their own tree, and they are asynchronous to each other. Each clock pin drives a clkbuf_8 beside it, the root of its tree. The tree of ``clk`` also reaches all 18 SRAM clock pins, each through its port's clock gate, and holds them within 200 ps of the registers' mean arrival at ss. The ``clk`` pin presents 0.0056 pF at ss (0.0042 pF of the buffer's pin and 0.0014 pF of wire) and 0.0055 pF at ff, against 0.033 pF in release 1.2, whose tree root stood 150 um from the pin. Insertion delays are late arrivals at the register clock pins, without the derates:
+``clk`` and ``ring_clk`` each have their own tree, and they are asynchronous to each other. Each clock pin drives a clkbuf_8 beside it, the root of its tree. The tree of ``clk`` also reaches all 18 SRAM clock pins, each through its port's clock gate, and holds them within 140 ps of the registers' mean arrival at ss. The ``clk`` pin presents 0.0056 pF at ss (0.0042 pF of the buffer's pin and 0.0014 pF of wire), as in release 1.3. Insertion delays are late arrivals at the register clock pins, without the derates:
 
 ==========  =============  =========  ==================  =========  ====================
 Clock       Corner         Registers  Insertion (ns)      Mean (ns)  SRAM pins from mean
 ==========  =============  =========  ==================  =========  ====================
-clk         ss_100C_1v60   8,836      4.050 to 5.157      4.220      -0.117 to +0.191 ns
-clk         ff_n40C_1v95   8,836      1.469 to 1.817      1.543      -0.036 to +0.084 ns
-ring_clk    ss_100C_1v60   168        1.336 to 1.358      1.345
-ring_clk    ff_n40C_1v95   168        0.500 to 0.514      0.510
+clk         ss_100C_1v60   8,832      3.693 to 4.085      3.890      -0.133 to +0.117 ns
+clk         ff_n40C_1v95   8,832      1.348 to 1.504      1.440      -0.061 to +0.037 ns
+ring_clk    ss_100C_1v60   168        1.562 to 1.635      1.577
+ring_clk    ff_n40C_1v95   168        0.581 to 0.608      0.589
 ==========  =============  =========  ==================  =========  ====================
 
-Register skew is therefore 1.107 ns on ``clk`` and 0.022 ns on ``ring_clk`` at the slow corner, and 0.348 ns and 0.014 ns at the fast corner. 13 of the ``clk`` registers arrive up to 0.83 ns late, behind one clock net that the router led 1.6 mm round EQ, and the other 8,823 arrive within 0.28 ns of each other at ss (run record 16). With the derates, as the clock report and sign-off read them, the latest ``clk`` sink arrives at 5.47 ns at ss and 1.93 ns at ff (release 1.2: 4.72 and 1.72 ns). The spread is inside the block, and the port registers stand within 0.16 ns of the mean (sign-off's port skew). The Liberty views carry the same arrivals as their min and max clock tree paths, so the top can balance its own registers against them.
+Register skew is therefore 0.392 ns on ``clk`` and 0.073 ns on ``ring_clk`` at the slow corner, and 0.156 ns and 0.027 ns at the fast corner. With the derates, as the clock report and sign-off read them, the latest ``clk`` sink arrives at 4.34 ns at ss (5.47 ns in release 1.3, 4.72 ns in release 1.2). The spread is inside the block, and the port registers stand within 0.19 ns of the mean (sign-off's port skew). The Liberty views carry the same arrivals as their min and max clock tree paths, so the top can balance its own registers against them. From release 2.0 the equalizer, the SOVA and the RS decoder have no unit clock gate, which shortens the tree by three levels.
 
 Port timing
 -----------
 
-Every port budget is counted from the block's mean register clock arrival, not from the clock port. The hand-off SDC fixes this by a reference pin on the register nearest the mean at both corners. A top that times the block against its own clock must therefore give the neighbouring registers about the block's insertion delay (4.22 ns slow, 1.54 ns fast), or the budgets below move by the difference.
+Every port budget is counted from the block's mean register clock arrival, not from the clock port. The hand-off SDC fixes this by a reference pin on the register nearest the mean at both corners. A top that times the block against its own clock must therefore give the neighbouring registers about the block's insertion delay (3.89 ns slow, 1.44 ns fast), or the budgets below move by the difference.
 
-=============  ================================  ======  =======  ================  ==============
-Interface      Ports                             Input   Output   Setup, ss (ns)    Hold, ff (ns)
-=============  ================================  ======  =======  ================  ==============
-demodulator    ``sample_*``, ``descriptor_*``    5.0     5.0      1.347 / 4.224     0.263 / 0.349
-MAC            ``byte_*``, ``status_*``          5.6     5.6      1.529 / 2.275     0.396 / 0.394
-register ring  ``ring_in``, ``ring_out``         20.0    20.0     28.397 / 27.703   0.176 / 0.376
-scan           ``scan_in``, ``scan_out``         5.0     5.6      2.995 / 2.897     0.167 / 0.289
-=============  ================================  ======  =======  ================  ==============
+=============  ================================  ======  =======  ====================  ====================  ==============
+Interface      Ports                             Input   Output   Setup, ss, 90 MHz     Setup, ss, 80 MHz     Hold, ff
+=============  ================================  ======  =======  ====================  ====================  ==============
+demodulator    ``sample_*``, ``descriptor_*``    5.0     5.0      1.058 / 2.485         2.447 / 3.874         0.150 / 0.378
+MAC            ``byte_*``, ``status_*``          5.6     5.6      1.235 / 1.190         2.624 / 2.579         0.347 / 0.456
+register ring  ``ring_in``, ``ring_out``         20.0    20.0     28.179 / 27.523       28.179 / 27.523       0.205 / 0.408
+scan           ``scan_in``, ``scan_out``         5.0     5.6      2.114 / 1.128         3.503 / 2.517         0.151 / 0.268
+=============  ================================  ======  =======  ====================  ====================  ==============
 
-Input and output budgets are the external delays in ns that the block allows, min delays are 0, and slack is given as input / output in functional mode. The register ring budget is on ``ring_clk`` (50 ns), and chain 7's scan ports are on ``ring_clk`` with 5.0 and 5.6 ns. Every ready and valid output leaves a register, and ``byte_ready`` and ``status_ready`` reach the load enables of the output registers directly, so the MAC's ready inputs are not registered inside the block. From release 1.2 several inputs (``descriptor_valid``, ``sample_valid``, ``status_ready`` among them) also reach the enables of register clock gates, whose clock runs ahead of the registers' mean, so the demodulator's input slack fell from 2.372 to 1.174 ns in release 1.2 (1.347 ns in release 1.3); the timing views carry these as setup arcs of the inputs. The outputs now leave from buffers at the east edge, so the MAC's output slack fell from 3.314 to 2.275 ns, the wire to the output stage now lying inside the block. Outputs are timed into 0.02 pF on the MAC side and 0.01 pF elsewhere, and inputs are driven by a sky130_fd_sc_hd__buf_4. Every input pin presents its buffer and at most 20 um of wire, 0.0056 pF or less; the timing views give each pin's capacitance.
+Input and output budgets are the external delays in ns that the block allows, min delays are 0, and slack is given as input / output in functional mode. The register ring budget is on ``ring_clk`` (50 ns), and chain 7's scan ports are on ``ring_clk`` with 5.0 and 5.6 ns. Every ready and valid output leaves a register, and ``byte_ready`` and ``status_ready`` reach the load enables of the output registers directly, so the MAC's ready inputs are not registered inside the block. From release 1.2 several inputs (``descriptor_valid``, ``sample_valid``, ``status_ready`` among them) also reach the enables of register clock gates, whose clock runs ahead of the registers' mean, so the demodulator's input slack fell from 2.372 to 1.174 ns at 80 MHz in release 1.2 (1.347 ns in release 1.3, 2.447 ns in release 2.0); the timing views carry these as setup arcs of the inputs. The outputs leave from buffers at the east edge. At 90 MHz every port keeps over 1.0 ns of setup slack. Outputs are timed into 0.02 pF on the MAC side and 0.01 pF elsewhere, and inputs are driven by a sky130_fd_sc_hd__buf_4. Every input pin presents its buffer and at most 20 um of wire, 0.0056 pF or less; the timing views give each pin's capacitance.
 
-The resets ``rst_n`` and ``ring_rst_n`` have no budget. They are bounded to 12.5 ns by a maximum delay and enter through reset synchronizers, so the top may drive them from any clock or none. The reset sequence, and what a reset of one domain alone does, are in the interface note (section "Resets"). Both clocks must run while their reset is asserted.
+The resets ``rst_n`` and ``ring_rst_n`` have no budget. They are bounded to one core period (11.111 or 12.5 ns) by a maximum delay and enter through reset synchronizers, so the top may drive them from any clock or none. The reset sequence, and what a reset of one domain alone does, are in the interface note (section "Resets"). Both clocks must run while their reset is asserted.
 
 Scan
 ----
@@ -115,29 +129,34 @@ Chain    Clock     Flops
 
 ``scan_en`` selects shift, and ``test_mode`` bypasses both reset synchronizers with their reset pins, so the tester controls the resets directly. Besides the functional mode the block is timed in two test modes:
 
-=======  ==============================  ========  ==========  ====================================
-Mode     Case analysis                   clk       ring_clk    Port budgets
-=======  ==============================  ========  ==========  ====================================
-func     scan_en = 0, test_mode = 0      12.5 ns   50 ns       as in the port table
-shift    scan_en = 1, test_mode = 1      40 ns     40 ns       10 ns in and out on every port
-capture  scan_en = 0, test_mode = 1      40 ns     40 ns       10 ns in and out on every port
-=======  ==============================  ========  ==========  ====================================
+=======  ==============================  ==================  ==========  ====================================
+Mode     Case analysis                   clk                 ring_clk    Port budgets
+=======  ==============================  ==================  ==========  ====================================
+func     scan_en = 0, test_mode = 0      11.111 or 12.5 ns   50 ns       as in the port table
+shift    scan_en = 1, test_mode = 1      40 ns               40 ns       10 ns in and out on every port
+capture  scan_en = 0, test_mode = 1      40 ns               40 ns       10 ns in and out on every port
+=======  ==============================  ==================  ==========  ====================================
 
 In shift the re-estimator's unit gate and every register clock gate take ``scan_en`` as their test enable and are open. The SRAM port gates have their test enable tied low, so in shift a port is clocked exactly when its scrambled select is high, as an ungated port would be, and the SRAM contents are not kept over shift.
 
 In capture every gate follows its functional enable from the scanned state, so the tester's patterns must model the gates. The enables are timed as clock gating checks at the gates' latches, as in the functional mode. A scanned SRAM select and write can still write the SRAM at the capture edge (design review G12, which stays open).
 
-Both test modes hold ``test_mode`` at 1, so each reset pin reaches the clears of its domain through the bypass. The delay from the pin is bounded to 12.5 ns, but removal is not timed from it, so the tester must hold ``rst_n`` and ``ring_rst_n`` steady around every shift and capture edge. Sign-off's crossing search finds these paths in capture and takes them on their listed reason. The paths between ``clk`` and ``ring_clk`` are bounded to 12.5 ns with no hold check in every mode, so a capture that pulses both clocks must mask the first synchronizer stages and the registers that they qualify, or pulse one clock at a time. This follows from the constraints and was not tried with patterns.
+Both test modes hold ``test_mode`` at 1, so each reset pin reaches the clears of its domain through the bypass. The delay from the pin is bounded to one core period, but removal is not timed from it, so the tester must hold ``rst_n`` and ``ring_rst_n`` steady around every shift and capture edge. Sign-off's crossing search finds these paths in capture and takes them on their listed reason. The paths between ``clk`` and ``ring_clk`` are bounded to one core period with no hold check in every mode, so a capture that pulses both clocks must mask the first synchronizer stages and the registers that they qualify, or pulse one clock at a time. This follows from the constraints and was not tried with patterns.
 
-We timed the three modes at every corner in the sign-off run of release 1.3. Worst slack in ns (run record 16 gives release 1.2's beside them):
+We timed the three modes at every corner in the sign-off runs of release 2.0 at both grades. Worst slack in ns:
 
-=======  ========  ========  ========  ========  ========  ========
-Mode     Setup ss  Setup tt  Setup ff  Hold ss   Hold tt   Hold ff
-=======  ========  ========  ========  ========  ========  ========
-func     0.771     3.878     4.907     0.395     0.216     0.139
-shift    4.294     8.469     10.129    0.395     0.216     0.139
-capture  4.294     8.469     10.129    0.395     0.216     0.139
-=======  ========  ========  ========  ========  ========  ========
+=======  =====  ========  ========  ========  ========  ========  ========
+Mode     Grade  Setup ss  Setup tt  Setup ff  Hold ss   Hold tt   Hold ff
+=======  =====  ========  ========  ========  ========  ========  ========
+func     90     0.813     3.053     3.781     0.430     0.210     0.133
+shift    90     3.142     7.207     8.822     0.430     0.210     0.133
+capture  90     3.142     7.207     8.822     0.430     0.210     0.133
+func     80     2.202     4.442     5.016     0.430     0.210     0.133
+shift    80     4.531     8.596     10.211    0.430     0.210     0.133
+capture  80     4.531     8.596     10.211    0.430     0.210     0.133
+=======  =====  ========  ========  ========  ========  ========  ========
+
+Shift and capture differ between the grades only in the crossing bound between the two clocks, which is one core period.
 
 Capture and shift give the same figures at every corner. The timer checks both the functional and the scan data pin of every scan flop whatever ``scan_en`` holds, and it times the gate enables in both modes, so the two modes time the same paths. Sign-off's crossing search takes capture's 7,717 paths from the reset pins through the bypass on their listed reason; shift is not searched, because it only shifts the chains.
 
@@ -157,9 +176,12 @@ File                                        Contents
 ``iliamna_fec.ff_n40C_1v95.lib``            timing view at the fast corner, functional mode
 ``iliamna_fec.ss_100C_1v60.spef``           parasitics with the kit's maximum calibre rules, as sign-off extracts them
 ``iliamna_fec.ff_n40C_1v95.spef``           parasitics with the kit's minimum calibre rules, as sign-off extracts them
-``iliamna_fec.func.sdc``                    functional mode constraints, self-contained
-``iliamna_fec.shift.sdc``                   scan shift constraints, self-contained
-``iliamna_fec.capture.sdc``                 scan capture constraints, self-contained
+``iliamna_fec.func.sdc``                    functional mode constraints of the 80 MHz grade, self-contained
+``iliamna_fec.shift.sdc``                   scan shift constraints of the 80 MHz grade, self-contained
+``iliamna_fec.capture.sdc``                 scan capture constraints of the 80 MHz grade, self-contained
+``iliamna_fec_90.func.sdc``                 functional mode constraints of the 90 MHz grade, self-contained
+``iliamna_fec_90.shift.sdc``                scan shift constraints of the 90 MHz grade, self-contained
+``iliamna_fec_90.capture.sdc``              scan capture constraints of the 90 MHz grade, self-contained
 ``ihp/iliamna_fec.v``                       IHP SG13G2 reference netlist (synthesis only, see the port note)
 ==========================================  ==================================================================
 
@@ -176,7 +198,7 @@ Other checks
 View checks
 -----------
 
-``make handoff`` ends by running ``scripts/check_handoff.py`` on the views that it wrote. The check holds the abstract and the netlist to the layout, and the timing views and the parasitics to a sign-off run of the same layout, named by ``HANDOFF_SIGNOFF`` (default ``build/signoff/iliamna_fec``). It fails, naming the item, on every mismatch and on any file, section or line that it cannot read. ``make handoff-check-damaged`` copies the views, moves ``ring_in`` 20 um along the north edge of the abstract and deletes the late clock-to-output arc of ``byte_valid`` from the slow view, and passes only when the check then fails with both items named.
+``make handoff`` ends by running ``scripts/check_handoff.py`` on the views that it wrote. The check holds the abstract and the netlist to the layout, and the timing views and the parasitics to a sign-off run of the same layout, under ``HANDOFF_SIGNOFF`` (default ``build/signoff``). It runs once for each grade: the 90 MHz functional SDC against the 90 MHz sign-off run (``iliamna_fec_90``) and the 80 MHz SDC against the 80 MHz run (``iliamna_fec``). It fails, naming the item, on every mismatch and on any file, section or line that it cannot read. ``make handoff-check-damaged`` copies the views, moves ``ring_in`` 20 um along the north edge of the abstract and deletes the late clock-to-output arc of ``byte_valid`` from the slow view, and passes only when the check then fails with both items named.
 
 The check compares the following:
 
@@ -190,7 +212,7 @@ The check compares the following:
 Results
 ~~~~~~~
 
-On the working build of release 1.3 the check passed. Differences are view minus flat, in ns.
+On the working build of release 2.0 the check passed at both grades, with the same figures for the abstract, the netlist and the SPEF. Differences are view minus flat, in ns.
 
 =======================  ====================================================================  ======
 Item                     Result                                                                Status
@@ -198,17 +220,19 @@ Item                     Result                                                 
 signal pins              113 as in the DEF (west 60, east 29, north 24, south 0)               pass
 supply pins              ``VDD`` and ``VSS``, 73 met5 shapes each, as in the DEF               pass
 outline and obstruction  3,019.2 x 2,012.8 um, an L on 8 layers, keep-out open                 pass
-netlist                  49,350 instances and 190,931 connections equal                        pass
-SPEF, ss_100C_1v60       50,849 nets, total C 741.099 pF and R 7,111.8 kohm, every net equal   pass
-SPEF, ff_n40C_1v95       50,849 nets, total C 600.501 pF and R 5,289.6 kohm, every net equal   pass
-Liberty, ss_100C_1v60    199 figures; outputs within -0.013 (``byte_data[6]`` setup)           pass
-Liberty, ff_n40C_1v95    198 figures; outputs within -0.003 (``byte_data[6]`` setup)           pass
+netlist                  52,028 instances and 198,882 connections equal                        pass
+SPEF, ss_100C_1v60       53,167 nets, total C 730.412 pF and R 7,240.0 kohm, every net equal   pass
+SPEF, ff_n40C_1v95       53,167 nets, total C 593.194 pF and R 5,411.0 kohm, every net equal   pass
+Liberty, ss_100C_1v60    199 figures at each grade; outputs within -0.013 (``status_data[8]``  pass
+                         setup)
+Liberty, ff_n40C_1v95    197 figures at each grade; outputs within -0.005 (``byte_data[5]``    pass
+                         setup)
 fast view                38 outputs, every ff arc below the ss arc                             pass
 =======================  ====================================================================  ======
 
-The largest difference on an output is 13 ps, with the view the more pessimistic, and no input reads above its flat bound by more than 50 ps. That is acceptable because 50 ps is the hold uncertainty that every block path carries, so a top timed from the views cannot pass a hold miss that flat timing would see by more than that margin. Inputs can read well below their bound (down to -1.335 ns on the setup of ``descriptor_data[30]`` at ss), and 39 input figures are not decided. Such a figure is either a pessimistic view or a port whose worst path ends where the reports kept another input's path, and the check cannot tell which. ``rst_n`` and ``ring_rst_n`` have arcs but no budget, and are not compared.
+The largest difference on an output is 13 ps, with the view the more pessimistic, and no input reads above its flat bound by more than 50 ps, at either grade. That is acceptable because 50 ps is the hold uncertainty that every block path carries, so a top timed from the views cannot pass a hold miss that flat timing would see by more than that margin. Inputs can read well below their bound (down to -1.944 ns on the setup of ``descriptor_data[31]`` at ss), and 36 input figures are not decided at each grade. Such a figure is either a pessimistic view or a port whose worst path ends where the reports kept another input's path, and the check cannot tell which. ``rst_n`` and ``ring_rst_n`` have arcs but no budget, and are not compared.
 
-Release 1.2's views (run 15), release 1.1's (run 13) and release 1.0's (run 11) passed the same check. The same check on the layout of run 10 failed on one item, the hold of ``scan_in[5]`` at ss_100C_1v60, which the view read 98 ps above flat timing. That input had no buffer at its pin and drove 0.174 pF of wire, which the view lumps into the pin's capacitance. The scan inputs got buffers at their pins in commit 802a4c3, which the timing repair of later releases could replace. From release 1.3 every pin's buffer is fixed beside it and held. ``make handoff-check-damaged`` failed the check as required, naming ``ring_in`` and the missing arc of ``byte_valid``.
+Release 1.3's views (run 17), release 1.2's (run 15), release 1.1's (run 13) and release 1.0's (run 11) passed the same check at 80 MHz. The same check on the layout of run 10 failed on one item, the hold of ``scan_in[5]`` at ss_100C_1v60, which the view read 98 ps above flat timing. That input had no buffer at its pin and drove 0.174 pF of wire, which the view lumps into the pin's capacitance. The scan inputs got buffers at their pins in commit 802a4c3, which the timing repair of later releases could replace. From release 1.3 every pin's buffer is fixed beside it and held. ``make handoff-check-damaged`` failed the check as required, naming ``ring_in`` and the missing arc of ``byte_valid``.
 
 Metal fill
 ----------
@@ -222,7 +246,7 @@ The kit's density deck bounds each layer from above only. It takes the clear are
 
 The deck has no minimum density and no sliding window, so no deck of the kit checks on the block the minimum density that the chip's fill is there to reach.
 
-The sign-off configuration runs the density deck with the main deck (``density = true``), so it ran on the GDS that is handed off, with 0 markers in the whole run that recorded the release 1.3 figures. The clear areas below are those of release 1.2's GDS (run 15); release 1.3's were not tabulated:
+The sign-off configuration runs the density deck with the main deck (``density = true``), so it ran on the GDS that is handed off, with 0 markers in the whole runs that recorded the release 2.0 figures at both grades. The clear areas below are those of release 1.2's GDS (run 15); those of releases 1.3 and 2.0 were not tabulated:
 
 =====  ==========  ==========  =======
 Layer  Clear area  Limit       Markers
