@@ -78,7 +78,7 @@ Both wrappers assert in simulation that port 0 never writes the address that por
 Clock gate
 ----------
 
-The equalizer, the SOVA, the RS decoder and the re-estimator each have one ``clock_gate``, and each memory wrapper has one for each SRAM port, with its test enable tied low (18 in all). On both kits it is a latch-based integrated clock gate with a scan enable, and the pins map one to one. Synthesis adds the same cell in front of every register bank of four bits or more (511 on sky130 and 1,242 on IHP in release 1.2, whose IHP cell is weaker, so its banks are smaller), with the test enable tied low in the netlist and joined to ``scan_en`` by the layout on sky130.
+The re-estimator has one ``clock_gate`` (the equalizer, the SOVA and the RS decoder had one each up to release 1.3, on both kits), and each memory wrapper has one for each SRAM port, with its test enable tied low (18 in all). On both kits it is a latch-based integrated clock gate with a scan enable, and the pins map one to one. Synthesis adds the same cell in front of every register bank of four bits or more (511 on sky130 and 1,242 on IHP in release 1.2, whose IHP cell is weaker, so its banks are smaller; release 2.0's IHP netlist has 1,261 sg13g2_slgcp_1 gates of every kind), with the test enable tied low in the netlist and joined to ``scan_en`` by the layout on sky130.
 
 ==================  ==============================  ==============================
 Wrapper port        sky130_fd_sc_hd__sdlclkp_4      sg13g2_slgcp_1
@@ -89,7 +89,7 @@ Wrapper port        sky130_fd_sc_hd__sdlclkp_4      sg13g2_slgcp_1
 ``gated_clk``       ``GCLK``                        ``GCLK``
 ==================  ==============================  ==============================
 
-The sky130 wrapper and synthesis take drive strength 4. The layout's repairs before the clock tree may resize a gate, and the tree stage copies unit gates and widely spread register gates under names ending in ``_copyN`` and then holds every gate at its size. The IHP library has the scan-enabled gate in strength 1 only.
+The sky130 wrapper and synthesis take drive strength 4. The layout's repairs before the clock tree may resize a gate, and the tree stage copies the unit gate and widely spread register gates under names ending in ``_copyN`` and then holds every gate at its size. The IHP library has the scan-enabled gate in strength 1 only.
 
 Synchronizers
 -------------
