@@ -116,4 +116,4 @@ What stays the same
 - The reset scheme, the two clock domains and their crossings.
 - The port and register behaviour given in the interface note.
 
-The constraints differ where the kits do. The IHP reference is timed at the shipping 115 MHz (8.695 ns) in ``constraints/ihp.sdc``, with the port budgets kept at the same share of the period (40% for the demodulator and 45% for the MAC). It drives inputs with sg13g2_buf_4 and needs no SRAM derate, because the IHP SRAM views exist at the slow corner. The IHP reference has no scan insertion and no layout.
+The constraints differ where the kits do. The IHP reference is timed at the shipping 115 MHz (8.695 ns) in ``constraints/ihp.sdc``, with the port budgets kept at the same share of the period as in the 80 MHz grade of sky130 (40% for the demodulator and 45% for the MAC; the 90 MHz grade keeps the same budgets in ns). It drives inputs with sg13g2_buf_4 and needs no SRAM derate, because the IHP SRAM views exist at the slow corner. The IHP reference has no scan insertion and no layout.
