@@ -15,6 +15,9 @@ Figure                         1.3 at 11.111   no margin       2.0 ns margin   r
                                (run 18)        (2725553)       (36cabf9)       (8fb5df2)       density 0.55
 ============================== =============== =============== =============== =============== ===============
 synthesized cells              42,488          43,032          46,011          46,114          46,114
+placement setup (flow, ideal   n/a             -1.132          -1.478          +0.399          -0.651
+clocks)
+clock tree setup (flow)        n/a             +0.133          +0.459          +0.658          +0.347
 global route setup (flow)      n/a             -0.528          +0.407          +0.526          +0.157
 overflow, tracks over the      6,159           8,410           2,435           5,501           3,786
 adjusted capacity
