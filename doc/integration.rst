@@ -123,7 +123,7 @@ Every flop is a scan flop, stitched into eight chains by placement. Chains 0 to 
 Chain    Clock     Flops
 =======  ========  =========================
 0 to 5   clk       1,260 each
-6        clk       1,258
+6        clk       1,254
 7        ring_clk  168
 =======  ========  =========================
 

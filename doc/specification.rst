@@ -485,18 +485,17 @@ Every worst path of the starting point pays 0.07 to 0.40 ns for the clock net of
 
 We tried these changes on the global routes of that layout, each against the same placement:
 
-============================================================ ============ ============ ============ ===========
-Change                                                       Insertion    Skew ss      Skew ff      Setup
-============================================================ ============ ============ ============ ===========
-release 1.3's tree                                           4.883 ns     0.487 ns     0.282 ns     +0.407 ns
-a root buffer for each region between the macros             6.201 ns     0.601 ns     0.398 ns     +0.254 ns
-clock nets held near their span at global route             4.883 ns     0.487 ns     0.282 ns     +0.407 ns
-unit gate copies of at most 16 loads within 150 um           5.262 ns     0.420 ns     0.266 ns     -0.073 ns
-the same, and register gates split at 10 flops               6.114 ns     0.505 ns     0.314 ns     +0.406 ns
-larger sink clusters of the tree builder                     4.751 ns     0.503 ns     0.311 ns     +0.286 ns
-trunk nets on met3 and met4, with and without the trunk rule 5.472 to     0.469 to     0.233 to     +0.068 to
-                                                             5.684 ns     0.836 ns     0.387 ns     +0.411 ns
-============================================================ ============ ============ ============ ===========
+============================================================== ============= ============= ============= ==============
+Change                                                         Insertion     Skew ss       Skew ff       Setup         
+============================================================== ============= ============= ============= ==============
+release 1.3's tree                                             4.883 ns      0.487 ns      0.282 ns      +0.407 ns
+a root buffer for each region between the macros               6.201 ns      0.601 ns      0.398 ns      +0.254 ns
+clock nets held near their span at global route                4.883 ns      0.487 ns      0.282 ns      +0.407 ns
+unit gate copies of at most 16 loads within 150 um             5.262 ns      0.420 ns      0.266 ns      -0.073 ns
+the same, and register gates split at 10 flops                 6.114 ns      0.505 ns      0.314 ns      +0.406 ns
+larger sink clusters of the tree builder                       4.751 ns      0.503 ns      0.311 ns      +0.286 ns
+trunk nets on met3 and met4, with or without the trunk rule    5.47-5.68 ns  0.47-0.84 ns  0.23-0.39 ns  +0.07-0.41 ns
+============================================================== ============= ============= ============= ==============
 
 A root inside each region adds the regions' own trees below the roots, and more gate copies deepen the top of the tree by more than they save below the gates. Holding each clock net near its span at global route changes nothing, because no clock net detours on this placement. Larger clusters save 359 buffers and 2.2 mW, but leave 288 ps of transition at the sinks, over the 0.25 ns aim. Trunk nets on the upper layers carry more capacitance than the buffers drive well.
 
