@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release records are ``release_1.0.rst``, ``release_1.1.rst``, ``release_1.2.rst`` and ``release_1.3.rst``.
+One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release records are ``release_1.0.rst``, ``release_1.1.rst``, ``release_1.2.rst``, ``release_1.3.rst`` and ``release_2.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +216,13 @@ One row per run that reached a stage worth recording. Slack is in ns at the slow
      - 0
      - 6.08
      - `19_speed_grade_trials.rst`
+   * - 20
+     - release 2.0: whole runs of both grades with --record on the working build, then clean checkout of the release commit
+     - SIGNOFF PASS at 90 and 80 MHz, 29 checks each, recorded; make signoff --release on the clean checkout, 30 checks each
+     - 0.813 at 90 MHz, 2.202 at 80 MHz (sign-off)
+     - 0
+     - 0.133 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `20_release_2.0_signoff.rst`
