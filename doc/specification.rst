@@ -533,3 +533,91 @@ all            89.2         95.8         97.6         90.8
 ============== ============ ============ ============ ============
 
 The 90 MHz goal is the estimate with 2.5% kept for the new placement and repair, which is the specification's ceiling of 100 mW, and the 80 MHz goal follows from it by the relation: 36.1 + 63.9 x 8/9 = 92.9 mW. Both stand in the sign-off configurations and are not raised once a 2.0 layout has been judged. Against release 1.3 the 80 MHz grade gives up 2.9 mW of goal and, by the estimate, 1.6 mW of power: the logic that is built for 90 MHz switches more capacitance at 80 MHz too.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 2.1 the base layers carry clusters of spare cells, so that a later fix can be made by changing metal and via masks alone. The spares are placed by ``flow/spares.tcl`` in free sites of the routed layout, before the fill, as fixed cells under dont_touch with every input tied. No other cell moves, so the placement, the clock tree and the timing of release 2.0 stay. Release 2.1 uses them once, for the SRAM test hold below (design review G12), as a metal-only ECO on the base.
+
+Expected changes
+~~~~~~~~~~~~~~~~
+
+We sized the spares from the changes that this block has needed or can be expected to need:
+
+- A fix of next-state logic, as in release 1.1, where the erasure rule of the RS engine changed six registers and their fan-in cone took 26 cells, almost all of them two- and three-input gates within about 150 um.
+- A fix at the SRAM ports, such as the test hold of this release: two gates for each port, in reach of its control pins.
+- A fix that adds state, such as a sticky flag or a pipeline bit: one or two flops and a few gates.
+
+Every cluster holds the same 18 cells. The gates follow the functions that the netlist itself uses most (6,900 two-input NANDs, 5,200 XOR and XNOR gates, 4,800 inverters, 4,400 AND-OR-invert and OR-AND-invert gates, 2,900 NORs and 2,300 AND-OR selects), at drive strength 2 so that a spare can drive across its reach:
+
+============ ===== ===============================================================
+Cell         Count Use
+============ ===== ===============================================================
+inv_2        2     inversion, or a buffer as a pair
+nand2_2      2     the most common gate of the netlist
+nor2_2       2     a hold or a clear on a select, as in the SRAM test hold
+and2_2       1     an enable
+or2_2        2     a forced select, as in the SRAM test hold
+a21oi_2      1     AND-OR-invert
+o21ai_2      1     OR-AND-invert
+mux2_2       1     a select between two sources
+xor2_1       1     a compare or a parity bit
+buf_4        1     a repeater for an ECO net that must reach far
+sdfrtp_1     1     a scan flop with asynchronous reset, the netlist's own flop
+diode_2      2     antenna diodes for ECO nets
+conb_1       1     the tie
+============ ===== ===============================================================
+
+A cluster has 14 gates, so a cone of release 1.1's size takes two clusters, and a port cluster holds twice the two gates that this release's fix needs at one port.
+
+Places
+~~~~~~
+
+There are two kinds of cluster:
+
+- Port clusters, one outside each SRAM port's control pins. Each port has csb, clk and web together on one edge of the macro (port 0 on the left edge, port 1 on the right edge). The cluster is anchored 8 um beyond the macro edge at the csb pin, and its cells take the free sites nearest the anchor. That is 18 clusters for the nine macros.
+- Grid clusters, one for each 300 um bin of the core that holds at least 20 registers, anchored at the centroid of its registers. The clusters thus follow the data flow: they stand where the registers are, and the macros, the channels and the empty corners get none.
+
+Every cell takes its free site by the placer with the rest of the layout locked, and conb_1 keeps one free site on each side (rule npc.2). The stage writes the inventory (``spares.tsv``) and the reach (``reach.rpt``). Every register must lie within 300 um, one bin pitch, of a cluster centre, and every port cluster must have a cell within 50 um of its csb pin.
+
+Tie-off
+~~~~~~~
+
+Each cluster's conb_1 drives every input of the cluster from its low output: the gates' inputs, the diodes, and the flop's clock, data, scan data, scan enable and reset. No input floats, every gate output is constant, and the flop is held in reset with Q at 0, so it never switches and the reset X check sees a known value. The high output is left free for an ECO that needs a 1.
+
+The mix has one scan flop a cluster, because scan is full and any flop that an ECO adds must join a chain. The spare flop stands outside the chains and has no clock. An ECO that uses one connects its clock pin to the nearest leaf net of the clock tree (one more sink), and stitches it in by moving one link of the nearest chain: the previous flop's Q to its SCD, its Q to the next flop's SCD and its SCE to the scan_en net. All of this is metal. The chains are stitched by placement, so a chain link lies within the cluster's reach, and the chain file of the scan check must then name the flop.
+
+How an ECO reaches them
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An ECO script picks, by query, the nearest unused spare of the master it needs to the pins it serves, takes the spare's inputs off the tie net, and connects them and its output to the nets of the change. Unused inputs stay tied. The nets whose pins changed lose their wires and are routed again, the fill stays in place, and no cell is added, moved, resized or removed.
+
+The kit's layer map draws, from the bottom, the wells, diffusion and taps, poly, the implants, licon1, li1, mcon, met1, via, met2, via2, met3, via3, met4, via4 and met5. The cells are drawn up to li1, the router uses met1 to met4, and via4 and met5 carry only the power grid. A metal-only change may alter mcon, met1, via, met2, via2, met3, via3 and met4, the layers on which the router works, so at most eight masks are made again. Everything up to li1 is the base (the cells, taps, fill and the macros' bodies), and via4 and met5 stay as well. Each ECO's sign-off configuration lists these layers in its [frozen] table.
+
+The antenna rule is met without new diodes. The reach keeps ECO wires short, the router cures a violation with metal bridges (a jump to a higher layer next to the gate), and where that is not enough a spare diode of the nearest cluster is wired to the input, which is a metal change.
+
+Cost
+~~~~
+
+The stage places 56 clusters (18 port and 38 grid clusters) of 1,008 cells and 7,707 um2, which is 1.64% of the 469,157 um2 of standard cells in release 2.0. The farthest register lies 272 um from a cluster centre, and every port cluster has a cell within 49 um of its csb pin (the port 0 pins of FS0 and FS2 face the die edge, so their clusters stand below the macro, 45 and 49 um away; the others lie within 22 um). No cell moves, so the tree and the placement stay, and only the tie nets are routed; wires of neighbouring nets may be moved to make room for them. The spares do not switch. Their leakage is 60 pW a cluster by the typical Liberty, 3.4 nW in all, and the tie nets add no load to any switching net. The base is signed off under both grades' configurations against every release 2.0 target.
+
+SRAM test hold
+~~~~~~~~~~~~~~
+
+Up to release 2.0 each SRAM port is clocked in shift whenever its scanned select is high, because the port gates' test enable is tied low, so the scrambled selects and write enables write all nine SRAMs at random and nine macros switch through shift. From release 2.1 each memory wrapper of both kits has a ``scan_en`` input, and while it is 1 both ports are deselected and their clock gates are held closed:
+
+================ ===================================== =====================================
+Pin              Up to release 2.0                     Release 2.1
+================ ===================================== =====================================
+csb0, csb1       ~p0_enable, ~p1_enable                ~(p0_enable & ~scan_en), likewise p1
+gate enables     p0_enable, p1_enable                  p0_enable & ~scan_en, likewise p1
+IHP MEN/WEN/REN  from p0_enable, p1_enable             from the held selects
+================ ===================================== =====================================
+
+The hold keys on ``scan_en``, not on ``test_mode``. The locked testbench's ``registers`` run decodes a whole block with ``test_mode`` at 1 and ``scan_en`` at 0 (the reset bypass under test), and nothing at the pins tells that run from capture, so a hold on ``test_mode`` would break it. In the functional mode and in that run nothing changes.
+
+We decided the port 1 hold and the gate hold from the release 2.0 reports. Port 0 writes, so its deselect is the fix. Port 1 only reads, and a read leaves the contents as they are, but the SRAM Liberty charges every clock edge alike, selected or not (9.59 pJ an edge for the 256-word macro and 13.81 pJ for the 512-word one), and a deselect alone does not stop the clock, because the port gate follows the select. With half of the scrambled selects high, the nine macros' 18 ports draw about 5.2 mW through shift at 25 MHz, which the gate hold saves. On timing, the release 2.0 layout has at least 4.31 ns of setup slack at every csb pin and 3.74 ns at every port gate enable at ss and 90 MHz, and at least 0.20 ns of hold slack at ff, against about 0.2 to 0.4 ns for one gate, which only adds delay. Both ports therefore get both holds. On the layout the ECO puts two spares in front of each port: an or2 of the old csb net and scan_en for csb, and a nor2 of the same two for the gate enable, which equals the held select because the old csb is the inverted select. That is 36 spare gates from the 18 port clusters, and about 108 nets whose pins change: per port the old and new csb and gate enable nets, the scan_en nets that take the new loads and the tie nets that give up inputs.
+
+Capture stays as it was. At a capture edge a scanned select can still write its SRAM, so patterns must treat SRAM contents as unknown after a capture, or scan the selects low before it.
+
+Leaving test mode needs an order. With ``test_mode`` at 1 the reset pin reaches the clears directly, and the reset synchronizers' flops are in the chains. If ``scan_en`` and ``test_mode`` fall while ``rst_n`` is high, the scanned state runs and can write the SRAMs at the first functional edge. So ``rst_n`` must go low while ``scan_en`` is still 1, which clears the block through the bypass, and stay low for at least three ``clk`` edges after ``test_mode`` falls, which clears the reset synchronizers before release.
