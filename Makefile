@@ -39,7 +39,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn scan place cts groute route final gds eco closure ihp-synth equiv ci picture handoff clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route spares final gds eco closure ihp-synth equiv ci picture handoff clean-flow FORCE
 all: gds
 
 # VIEWS
@@ -132,12 +132,22 @@ $(BUILD)/route/detail.sha: $(BUILD)/route/global.odb FORCE
 $(BUILD)/route/route.odb: $(BUILD)/route/detail.sha
 	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/route/global.odb STAGE_OUT=$(@D) $(PNR) flow/detail_route.tcl > $(@D)/detail.log 2>&1 || { tail -30 $(@D)/detail.log; exit 1; }
 
+# SPARE CELLS
+# Clusters of spare cells for metal-only changes take free sites of the routed layout, fixed and with their inputs tied
+# (specification, "Spare cells"). Every other cell stays where it is.
+spares: $(BUILD)/spares/spares.odb
+$(BUILD)/spares/inputs.sha: $(BUILD)/route/route.odb FORCE
+	$(call stamp,$< flow/spares.tcl flow/open.tcl flow/report.tcl $(SDC_FILES))
+$(BUILD)/spares/spares.odb: $(BUILD)/spares/inputs.sha
+	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/route/route.odb STAGE_OUT=$(@D) $(PNR) flow/spares.tcl > $(@D)/spares.log 2>&1 || { tail -30 $(@D)/spares.log; exit 1; }
+	@head -2 $(@D)/reach.rpt
+
 # FILL AND FINAL DATABASE
 final: $(BUILD)/final/final.odb
-$(BUILD)/final/inputs.sha: $(BUILD)/route/route.odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/spares/spares.odb FORCE
 	$(call stamp,$< flow/fill.tcl flow/open.tcl flow/report.tcl $(SDC_FILES))
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
-	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/route/route.odb STAGE_OUT=$(@D) $(PNR) flow/fill.tcl > $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; exit 1; }
+	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/spares/spares.odb STAGE_OUT=$(@D) $(PNR) flow/fill.tcl > $(@D)/fill.log 2>&1 || { tail -30 $(@D)/fill.log; exit 1; }
 
 # EXTRACTION
 # Routed layouts are extracted as sign-off extracts them: from the DEF, with the kit's rules for the corner and the kit's via
@@ -354,7 +364,7 @@ $(BUILD)/place/place.png: $(BUILD)/place/place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/place.def PICTURE_PNG=$@ openroad -exit -no_splash flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -20 $(BUILD)/place/picture.log; exit 1; }
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/eco
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/spares $(BUILD)/final $(BUILD)/eco
 
 # HAND-OFF
 # Views for chip integration from the layout that sign-off judges and the IHP netlist of the same sources. This section never rebuilds its inputs, and stops when one is missing.
