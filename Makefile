@@ -196,11 +196,74 @@ $(BUILD)/eco/eco.gds: $(BUILD)/eco/gds.sha
 	  -rd macro_lefs="$(SRAM_LEFS)" -rd layer_map=$(PLATFORM)/sky130hd.lyt \
 	  -rd gds="$(PLATFORM)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -r flow/stream.py > $(BUILD)/eco/stream.log 2>&1 || { tail -30 $(BUILD)/eco/stream.log; exit 1; }
 
+# METAL-ONLY ECO (RELEASE 2.1)
+# Release 2.1 holds every SRAM port deselected, with its clock gate closed, while scan_en is 1 (specification, "SRAM test
+# hold"). The patches in eco/ are applied to a copy of the sources, which is synthesized with the base's script and
+# settings as the reference of the equivalence checks, and the change is made on the base's routed database with spare
+# cells alone. Nothing above this section changes, so make gds still builds the base.
+FIX := $(BUILD)/hold_eco
+FIX_SOURCE := $(FIX)/source
+FIX_PATCHES := eco/rtl.patch eco/tests.patch
+FIX_COPIED := rtl model tb tests designs design.json
+FIX_DESIGN := $(FIX)/design.json
+FIX_IHP_DESIGN := $(FIX)/iliamna_fec_ihp.json
+FIX_RTL := $(addprefix $(FIX_SOURCE)/,$(RTL))
+FIX_LAYOUT := $(FIX)/layout
+.PHONY: hold-source hold-synth hold-layout hold-gds
+hold-source: $(FIX_DESIGN)
+$(FIX)/source.sha: FORCE
+	$(call stamp,$(FIX_PATCHES) eco/design_copy.py $(shell find $(FIX_COPIED) -type f -not -path '*/__pycache__/*' | sort))
+$(FIX_DESIGN): $(FIX)/source.sha
+	rm -rf $(FIX_SOURCE)
+	mkdir -p $(FIX_SOURCE)
+	cp -r $(FIX_COPIED) $(FIX_SOURCE)/
+	rm -rf $(FIX_SOURCE)/model/__pycache__
+	for patch in $(FIX_PATCHES); do patch --batch --fuzz=0 --no-backup-if-mismatch -d $(FIX_SOURCE) -p1 < $$patch || exit 1; done
+	python3 eco/design_copy.py $(FIX_SOURCE)/designs/iliamna_fec_ihp.json $(FIX_SOURCE) $(FIX_IHP_DESIGN)
+	python3 eco/design_copy.py $(FIX_SOURCE)/design.json $(FIX_SOURCE) $@
+
+# Synthesis of the copy, with the base's script and settings
+hold-synth: $(FIX)/synth/synth.v
+$(FIX)/synth/inputs.sha: $(FIX_DESIGN) $(VIEWS)/done FORCE
+	$(call stamp,$(FIX_RTL) $(SDC_FILES) tools/synth.tcl $(SRAM_LIBS) $(SLOW_LIB),$(TOP) $(CORE_PERIOD_NS) $(SYNTH_DONT_USE) $(CLOCK_GATE) $(CLOCK_GATE_BITS) $(call SYNTHESIZE,$(@D)))
+$(FIX)/synth/synth.v: $(FIX)/synth/inputs.sha
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(FIX_RTL)" SYNTH_INCLUDES="" SYNTH_SDC="$(SYNTH_SDC)" \
+	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_MACRO_MODELS="$(SRAM_MODELS)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_CLOCK_GATE_BITS=$(CLOCK_GATE_BITS) \
+	$(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+# The change on the base's routed database: spare gates in front of each SRAM port, and only the nets whose pins changed
+# routed again
+hold-layout: $(FIX_LAYOUT)/eco.odb
+$(FIX_LAYOUT)/inputs.sha: $(BUILD)/eco/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco/eco.def flow/spare_eco.tcl flow/open.tcl $(SDC_FILES))
+$(FIX_LAYOUT)/eco.odb: $(FIX_LAYOUT)/inputs.sha
+	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/eco/eco.odb STAGE_OUT=$(@D) $(PNR) flow/spare_eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	@grep -h '^spare eco: [0-9]* ports' $(@D)/eco.log
+
+# Extraction, closure report and GDS of the ECO layout, as for the base
+hold-gds: $(FIX_LAYOUT)/eco.gds $(FIX_LAYOUT)/closure.rpt $(FIX)/synth/synth.v
+$(FIX_LAYOUT)/extract.sha: $(FIX_LAYOUT)/eco.odb FORCE
+	$(call stamp,$(FIX_LAYOUT)/eco.def $(EXTRACTION_INPUTS))
+$(FIX_LAYOUT)/eco.%.spef: $(FIX_LAYOUT)/extract.sha
+	$(call extract,$(FIX_LAYOUT)/eco.def,$*,$@)
+$(FIX_LAYOUT)/closure.rpt: $(FIX_LAYOUT)/eco.max.spef $(FIX_LAYOUT)/eco.min.spef flow/closure_report.tcl flow/report.tcl $(SDC_FILES)
+	REPORT=closure SDC=$(SDC) SLOW_SPEF=$(FIX_LAYOUT)/eco.max.spef FAST_SPEF=$(FIX_LAYOUT)/eco.min.spef STAGE_IN=$(FIX_LAYOUT)/eco.odb STAGE_OUT=$(@D) \
+	  $(PNR) flow/closure_report.tcl > $(@D)/closure.log 2>&1 || { tail -30 $(@D)/closure.log; exit 1; }
+	@head -1 $@
+$(FIX_LAYOUT)/gds.sha: $(FIX_LAYOUT)/eco.odb FORCE
+	$(call stamp,$(FIX_LAYOUT)/eco.def flow/stream.py $(SRAM_LEFS))
+$(FIX_LAYOUT)/eco.gds: $(FIX_LAYOUT)/gds.sha
+	klayout -zz -rd def_file=$(FIX_LAYOUT)/eco.def -rd out=$@ -rd tech_lef=$(TECH_LEF) -rd cell_lef=$(CELL_LEF) \
+	  -rd macro_lefs="$(SRAM_LEFS)" -rd layer_map=$(PLATFORM)/sky130hd.lyt \
+	  -rd gds="$(PLATFORM)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -r flow/stream.py > $(FIX_LAYOUT)/stream.log 2>&1 || { tail -30 $(FIX_LAYOUT)/stream.log; exit 1; }
+
 # IHP REFERENCE
-# The same RTL with the IHP wrappers, synthesized at the slow corner only.
+# The RTL of release 2.1, the patched copy, with the IHP wrappers, synthesized at the slow corner only.
 IHP := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-IHP_DESIGN := designs/iliamna_fec_ihp.json
+IHP_DESIGN := $(FIX_IHP_DESIGN)
 IHP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(IHP_DESIGN))
 IHP_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 IHP_LIBS := $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(IHP_SRAMS),$(IHP)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
@@ -209,7 +272,7 @@ IHP_MODELS := $(foreach sram,$(IHP_SRAMS),$(IHP)/sg13g2_sram/verilog/$(sram).v)
 IHP_SDC := constraints/ihp.sdc
 IHP_SYNTH_SDC := constraints/ihp_synth.sdc
 ihp-synth: $(BUILD)/ihp/synth/synth.v
-$(BUILD)/ihp/synth/inputs.sha: FORCE
+$(BUILD)/ihp/synth/inputs.sha: $(FIX_DESIGN) FORCE
 	$(call stamp,$(IHP_DESIGN) $(IHP_RTL) $(IHP_SDC) $(IHP_SYNTH_SDC) tools/synth.tcl $(IHP_LIBS),$(IHP_RTL) $(IHP_DONT_USE) $(IHP_CLOCK_GATE) $(CLOCK_GATE_BITS) $(call SYNTHESIZE,$(@D)))
 $(BUILD)/ihp/synth/synth.v: $(BUILD)/ihp/synth/inputs.sha
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(IHP_RTL)" SYNTH_INCLUDES="" SYNTH_SDC="$(IHP_SYNTH_SDC)" \

@@ -1,10 +1,6 @@
-# The implementation's part of both speed grades' configurations: files, macros, inserted scan ports, crossings and
-# decks. signoff/iliamna_fec.toml (80 MHz) and signoff/iliamna_fec_90.toml (90 MHz) include it and judge the same layout.
-
-[files]
-synth = "build/synth/synth.v"
-def = "build/eco/eco.def"
-gds = "build/eco/eco.gds"
+# The implementation's part of every configuration of the block: macros, inserted scan ports, crossings and decks. The
+# base layout is judged by signoff/iliamna_fec_90.toml and signoff/iliamna_fec.toml, the metal-only ECO on it by
+# signoff/iliamna_fec_90_eco.toml and signoff/iliamna_fec_eco.toml.
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
