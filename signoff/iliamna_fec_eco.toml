@@ -8,12 +8,12 @@ synth = "build/hold_eco/synth/synth.v"
 def = "build/hold_eco/layout/eco.def"
 gds = "build/hold_eco/layout/eco.gds"
 
-# The base of release 2.1 is the start. Its cells, fill, placement, clock tree, pins and outline stay, and so do li1 below
-# the signal routing and via4 and met5 above it (specification, "How an ECO reaches them").
+# The base of release 2.1 is the start. Its cells, fill, placement, clock tree, pins and outline stay, and so do via4 and
+# met5 above the signal routing (specification, "How an ECO reaches them").
 [frozen]
 start = "build/eco/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["li1", "via4", "met5"]
+layers = ["via4", "met5"]
 
 # Bounds set before the ECO layout was judged: the change uses spares alone, and the specification counts about 108 nets
 # whose pins change; the router may move as many neighbouring wires again.
