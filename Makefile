@@ -317,6 +317,10 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --geometry $(BUILD)/floorpl
 ci:
 	$(MAKE) place
 	signoff run signoff/iliamna_fec_90.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+	$(MAKE) hold-source
+	signoff run signoff/iliamna_fec_90_eco.toml --only lock,design,bench --out build/signoff/ci-hold-bench
+	$(MAKE) hold-unit
+	$(MAKE) hold-fanin-netlist
 	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/place/place.odb STAGE_OUT=$(BUILD)/place $(PNR) flow/checks.tcl > $(BUILD)/place/checks.log 2>&1 || { tail -30 $(BUILD)/place/checks.log; exit 1; }
 	test -s $(BUILD)/place/checks.log && ! grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/place/checks.log
 	{ CORE_PERIOD_NS=12.5 SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/place/place.odb STAGE_OUT=$(BUILD)/place/period_test $(PNR) flow/checks.tcl > $(BUILD)/place/period_test.log 2>&1; test $$? -ne 0; } \
@@ -351,10 +355,12 @@ xcheck-netlist: $(BUILD)/synth/synth.v
 	$(XCHECK) $(CHECKS)/xcheck_synth netlist $<
 xcheck-routed: $(BUILD)/eco/eco.odb
 	$(XCHECK) $(CHECKS)/xcheck_routed netlist $<
-clock-report: $(CLOCK_DEF) $(BUILD)/eco/eco.max.spef $(BUILD)/eco/eco.min.spef
+CLOCK_SLOW_SPEF ?= $(BUILD)/eco/eco.max.spef
+CLOCK_FAST_SPEF ?= $(BUILD)/eco/eco.min.spef
+clock-report: $(CLOCK_DEF) $(CLOCK_SLOW_SPEF) $(CLOCK_FAST_SPEF)
 	mkdir -p $(CHECKS)/clock
-	CORNER=slow SPEF=$(BUILD)/eco/eco.max.spef SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_slow.log 2>&1 || { tail -5 $(CHECKS)/clock_slow.log; exit 1; }
-	CORNER=fast SPEF=$(BUILD)/eco/eco.min.spef SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_fast.log 2>&1 || { tail -5 $(CHECKS)/clock_fast.log; exit 1; }
+	CORNER=slow SPEF=$(CLOCK_SLOW_SPEF) SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_slow.log 2>&1 || { tail -5 $(CHECKS)/clock_slow.log; exit 1; }
+	CORNER=fast SPEF=$(CLOCK_FAST_SPEF) SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_fast.log 2>&1 || { tail -5 $(CHECKS)/clock_fast.log; exit 1; }
 	@grep -h '^clock target' $(CHECKS)/clock_slow.log $(CHECKS)/clock_fast.log
 	python3 scripts/clock_verdict.py --pending signoff/pending slow=$(CHECKS)/clock/clock_slow.tsv fast=$(CHECKS)/clock/clock_fast.tsv
 # The verdict must fail on a missed target that has no pending row.
@@ -395,28 +401,79 @@ unit-rs:
 .PHONY: bench-90
 bench-90:
 	$(BENCH_PERIOD) 11.111 $(CHECKS)/bench_90
-# Every output change in every bench run, on release 1.3's RTL and on this one; the two must be equal cycle by cycle.
-PORT_TRACE_BEFORE ?= f5e9167
+# Every output change in every bench run, on release 2.0's RTL and on the patched copy of release 2.1; the two must be
+# equal cycle by cycle.
+PORT_TRACE_BEFORE ?= 126b95a
+PORT_TRACE_AFTER ?= $(FIX_SOURCE)
 .PHONY: port-trace
-port-trace:
-	$(PORT_TRACE) $(PORT_TRACE_BEFORE) HEAD $(CHECKS)/port_trace
-checks: bench-90 port-trace scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture pin-picture pin-check activity model-test unit-rs
+port-trace: $(FIX_DESIGN)
+	$(PORT_TRACE) $(PORT_TRACE_BEFORE) $(PORT_TRACE_AFTER) $(CHECKS)/port_trace
+checks: bench-90 scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture pin-picture activity model-test unit-rs
+
+# PROJECT CHECKS OF THE ECO
+# The test-mode bench: known SRAM contents, ten chain lengths of random shift and the exit from test mode in the stated
+# order, on the ECO layout. It must fail on the base layout, and on the ECO layout left with rst_n high, where the scanned
+# state writes the SRAMs at the first functional edges. The wrappers' own bench and its mutants, the port trace against
+# release 2.0, and scan shift, reset X checks, clock report and pin check of the ECO as for the base.
+HOLD_CHECKS := $(FIX)/checks
+.PHONY: sram-hold sram-hold-fails hold-unit hold-mutants hold-fanin-netlist hold-fanin hold-checks
+sram-hold: $(FIX_LAYOUT)/eco.odb
+	$(SRAM_HOLD) $(FIX_LAYOUT)/eco.odb $(BUILD)/place/chains.tsv $(HOLD_CHECKS)/sram_hold ordered
+sram-hold-fails: $(BUILD)/eco/eco.odb $(FIX_LAYOUT)/eco.odb
+	{ $(SRAM_HOLD) $(BUILD)/eco/eco.odb $(BUILD)/place/chains.tsv $(HOLD_CHECKS)/sram_hold_base ordered; test $$? -eq 1; } \
+	  && grep -q 'sram hold: FAIL$$' $(HOLD_CHECKS)/sram_hold_base/sram_hold.log
+	{ $(SRAM_HOLD) $(FIX_LAYOUT)/eco.odb $(BUILD)/place/chains.tsv $(HOLD_CHECKS)/sram_hold_reset_high reset_high; test $$? -eq 1; } \
+	  && grep -q 'sram hold: FAIL$$' $(HOLD_CHECKS)/sram_hold_reset_high/sram_hold.log
+# The equivalence checks hold scan_en at 0, so the wiring of the hold is checked apart: scan_en must reach every SRAM select
+# pin and port gate enable of the patched netlist and of the ECO layout, and must be seen to miss all 36 in the base's netlist.
+define hold_fanin
+	mkdir -p $(HOLD_CHECKS)/fanin
+	SDC=$(FLOW_SDC) STAGE_IN=$(1) $(PNR) flow/hold_fanin.tcl > $(HOLD_CHECKS)/fanin/$(2).log 2>&1 || { tail -5 $(HOLD_CHECKS)/fanin/$(2).log; exit 1; }
+	grep -h '^hold fanin: PASS' $(HOLD_CHECKS)/fanin/$(2).log
+endef
+hold-fanin-netlist: $(FIX)/synth/synth.v $(BUILD)/synth/synth.v
+	$(call hold_fanin,$(FIX)/synth/synth.v,synth)
+	{ SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/synth/synth.v $(PNR) flow/hold_fanin.tcl > $(HOLD_CHECKS)/fanin/base.log 2>&1; test $$? -ne 0; } \
+	  && grep -q 'hold fanin: FAIL, 36 of 36 pins' $(HOLD_CHECKS)/fanin/base.log
+hold-fanin: hold-fanin-netlist $(FIX_LAYOUT)/eco.odb
+	$(call hold_fanin,$(FIX_LAYOUT)/eco.odb,layout)
+hold-unit: $(FIX_DESIGN)
+	python3 tests/unit/memory/run.py --source $(FIX_SOURCE) --work $(HOLD_CHECKS)/unit_memory
+hold-mutants: $(FIX_DESIGN)
+	python3 eco/hold_mutants.py --source $(FIX_SOURCE) --work $(HOLD_CHECKS)/mutants
+hold-checks: port-trace hold-fanin sram-hold sram-hold-fails hold-unit hold-mutants $(FIX)/synth/synth.v $(FIX_LAYOUT)/eco.max.spef $(FIX_LAYOUT)/eco.min.spef
+	$(SCAN_SHIFT) $(FIX_LAYOUT)/eco.odb $(BUILD)/place/chains.tsv $(HOLD_CHECKS)/scan
+	$(XCHECK) $(HOLD_CHECKS)/xcheck_rtl rtl $(FIX_RTL)
+	$(XCHECK) $(HOLD_CHECKS)/xcheck_synth netlist $(FIX)/synth/synth.v
+	$(XCHECK) $(HOLD_CHECKS)/xcheck_routed netlist $(FIX_LAYOUT)/eco.odb
+	$(MAKE) clock-report CHECKS=$(HOLD_CHECKS) CLOCK_DEF=$(FIX_LAYOUT)/eco.def CLOCK_SLOW_SPEF=$(FIX_LAYOUT)/eco.max.spef CLOCK_FAST_SPEF=$(FIX_LAYOUT)/eco.min.spef
+	$(MAKE) pin-check
 
 # SIGN-OFF
-# The block is built from a clean build to GDS and judged in one whole sign-off run, with its log in the build folder.
-# The IHP reference is synthesized only: its bench and gate-level runs, its constraints on the synthesized netlist, and
-# the timing of its netlist with ideal and placed wires. The project's own checks follow.
-# SIGNOFF_FLAGS passes --release or --record to the block's run.
-signoff: gds ihp-synth
-	for config in $(SIGNOFF_CONFIGS); do \
-	  name=$$(basename $$config .toml); \
-	  signoff run $$config $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$name.log 2>&1; status=$$?; tail -n 1 $(BUILD)/signoff_$$name.log; \
-	  test $$status -eq 0 || exit 1; \
-	done
+# The base is built from a clean build to GDS, then the ECO on it, and each layout is judged in one whole sign-off run at
+# each grade, with its log in the build folder: the 90 MHz runs of both layouts side by side, then the 80 MHz runs. The
+# IHP reference is synthesized only: its bench and gate-level runs, its constraints on the synthesized netlist, and the
+# timing of its netlist with ideal and placed wires. The project's own checks of both layouts follow.
+# SIGNOFF_FLAGS passes --release or --record to the block's runs.
+SIGNOFF_90 ?= signoff/iliamna_fec_90.toml signoff/iliamna_fec_90_eco.toml
+SIGNOFF_80 ?= signoff/iliamna_fec.toml signoff/iliamna_fec_eco.toml
+define signoff_pair
+	pids=""; for config in $(1); do \
+	  signoff run $$config $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$(basename $$config .toml).log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for config in $(1); do tail -n 1 $(BUILD)/signoff_$$(basename $$config .toml).log; done; \
+	test $$failed -eq 0
+endef
+signoff: gds hold-gds ihp-synth
+	$(call signoff_pair,$(SIGNOFF_90))
+	$(call signoff_pair,$(SIGNOFF_80))
 	signoff run signoff/iliamna_fec_ihp.toml --only design,bench,gatesim,size --out build/signoff/iliamna_fec_ihp
 	signoff run signoff/iliamna_fec_ihp.toml --early $(BUILD)/ihp/synth/synth.v --out build/signoff/iliamna_fec_ihp.early
 	$(MAKE) ihp-timing
 	$(MAKE) checks
+	$(MAKE) handoff
+	$(MAKE) hold-checks
 
 tools-present:
 	@for command in $(REQUIRED_COMMANDS); do command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; done
@@ -430,19 +487,19 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/spares $(BUILD)/final $(BUILD)/eco
 
 # HAND-OFF
-# Views for chip integration from the layout that sign-off judges and the IHP netlist of the same sources. This section never rebuilds its inputs, and stops when one is missing.
+# Views for chip integration from the ECO layout of release 2.1 and the IHP netlist of the same sources. This section never rebuilds its inputs, and stops when one is missing.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_DB := $(BUILD)/eco/eco.odb
-HANDOFF_DEF := $(BUILD)/eco/eco.def
-HANDOFF_GDS := $(BUILD)/eco/eco.gds
+HANDOFF_DB := $(FIX_LAYOUT)/eco.odb
+HANDOFF_DEF := $(FIX_LAYOUT)/eco.def
+HANDOFF_GDS := $(FIX_LAYOUT)/eco.gds
 IHP_NETLIST := $(BUILD)/ihp/synth/synth.v
 SLOW_CORNER := ss_100C_1v60
 FAST_CORNER := ff_n40C_1v95
 CORNER_LIB_$(SLOW_CORNER) := $(SLOW_LIB)
 CORNER_LIB_$(FAST_CORNER) := $(FAST_LIB)
-HANDOFF_SPEF_$(SLOW_CORNER) := $(BUILD)/eco/eco.max.spef
-HANDOFF_SPEF_$(FAST_CORNER) := $(BUILD)/eco/eco.min.spef
+HANDOFF_SPEF_$(SLOW_CORNER) := $(FIX_LAYOUT)/eco.max.spef
+HANDOFF_SPEF_$(FAST_CORNER) := $(FIX_LAYOUT)/eco.min.spef
 HANDOFF_INPUTS := $(HANDOFF_DB) $(HANDOFF_GDS) $(IHP_NETLIST) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(HANDOFF_SPEF_$(SLOW_CORNER)) $(HANDOFF_SPEF_$(FAST_CORNER))
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .pg.v .func.sdc .shift.sdc .capture.sdc _90.func.sdc _90.shift.sdc _90.capture.sdc \
   .$(SLOW_CORNER).spef .$(FAST_CORNER).spef .$(SLOW_CORNER).lib .$(FAST_CORNER).lib) \
@@ -450,8 +507,8 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .pg.v .func.sdc .shi
 HANDOFF_RUN = STAGE_IN=$(HANDOFF_DB) STAGE_OUT=$(HANDOFF) $(PNR)
 
 handoff: $(HANDOFF)/SHA256SUMS
-	$(call HANDOFF_CHECK,$(TOP)_90,$(TOP)_90) --handoff $(HANDOFF) > $(HANDOFF_WORK)/check_90.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check_90.log; test $$status -eq 0
-	$(call HANDOFF_CHECK,$(TOP),$(TOP)) --handoff $(HANDOFF) > $(HANDOFF_WORK)/check.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status
+	$(call HANDOFF_CHECK,$(TOP)_90_eco,$(TOP)_90) --handoff $(HANDOFF) > $(HANDOFF_WORK)/check_90.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check_90.log; test $$status -eq 0
+	$(call HANDOFF_CHECK,$(TOP)_eco,$(TOP)) --handoff $(HANDOFF) > $(HANDOFF_WORK)/check.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^) > $(@F)
 	@cat $@
@@ -500,9 +557,9 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --signoff $(HANDOF
   --corner $(SLOW_CORNER) $(SLOW_LIB) --corner $(FAST_CORNER) $(FAST_LIB)
 
 # PIN CHECK
-# The routed layout's pins against the pin map, and its pin buffers and pin loads, the latter from the hand-off timing views.
-pin-check: $(CLOCK_DEF) $(HANDOFF)/$(TOP).$(SLOW_CORNER).lib $(HANDOFF)/$(TOP).$(FAST_CORNER).lib
-	$(FLOORPLAN_CHECK) --def $(CLOCK_DEF) --chains $(BUILD)/place/chains.tsv \
+# The ECO layout's pins against the pin map, and its pin buffers and pin loads, the latter from the hand-off timing views.
+pin-check: $(HANDOFF_DEF) $(HANDOFF)/$(TOP).$(SLOW_CORNER).lib $(HANDOFF)/$(TOP).$(FAST_CORNER).lib
+	$(FLOORPLAN_CHECK) --def $(HANDOFF_DEF) --chains $(BUILD)/place/chains.tsv \
 	  --liberty $(SLOW_CORNER)=$(HANDOFF)/$(TOP).$(SLOW_CORNER).lib --liberty $(FAST_CORNER)=$(HANDOFF)/$(TOP).$(FAST_CORNER).lib
 
 # The check must also fail on a copy of the views with ring_in moved 20 um along the abstract's north edge and the late
@@ -517,5 +574,5 @@ handoff-check-damaged: $(HANDOFF)/SHA256SUMS
 	  $(HANDOFF)/$(TOP).lef > $(HANDOFF_DAMAGED)/$(TOP).lef
 	awk '/^    pin\("byte_valid"\)/ { pin = 1 } pin && /^      timing\(\) \{/ && ++arcs == 2 { skip = 1 } !skip { print } skip && /^      \}$$/ { skip = 0; pin = 0 }' \
 	  $(HANDOFF)/$(TOP).$(SLOW_CORNER).lib > $(HANDOFF_DAMAGED)/$(TOP).$(SLOW_CORNER).lib
-	{ $(call HANDOFF_CHECK,$(TOP),$(TOP)) --handoff $(HANDOFF_DAMAGED) --lef $(HANDOFF_DAMAGED)/$(TOP).lef > $(HANDOFF_DAMAGED)/check.log 2>&1; test $$? -eq 1; } \
+	{ $(call HANDOFF_CHECK,$(TOP)_eco,$(TOP)) --handoff $(HANDOFF_DAMAGED) --lef $(HANDOFF_DAMAGED)/$(TOP).lef > $(HANDOFF_DAMAGED)/check.log 2>&1; test $$? -eq 1; } \
 	  && grep 'FAIL lef pin ring_in' $(HANDOFF_DAMAGED)/check.log && grep 'FAIL liberty $(SLOW_CORNER) byte_valid: 0 late' $(HANDOFF_DAMAGED)/check.log
