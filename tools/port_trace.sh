@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-[ $# -eq 3 ] || { echo "usage: $0 BEFORE_COMMIT AFTER_COMMIT OUT" >&2; exit 1; }
+[ $# -eq 3 ] || { echo "usage: $0 BEFORE AFTER OUT (each a commit or a source folder)" >&2; exit 1; }
 before=$1
 after=$2
 mkdir -p "$3"
@@ -12,12 +12,20 @@ source "$here/poppy_kit.sh"
 sram_models "$out"
 
 # SOURCES
-# Each version's RTL, bench and cases come from its commit; the trace monitor is this checkout's.
+# Each version's RTL, bench and cases come from its commit or its source folder; the trace monitor is this checkout's.
 for version in before after; do
-  commit=${!version}
+  source=${!version}
   rm -rf "$out/$version"
-  mkdir -p "$out/$version"
-  git -C "$root" archive "$commit" rtl tb tests/cases design.json | tar -x -C "$out/$version"
+  mkdir -p "$out/$version/tests"
+  if [ -d "$source" ]; then
+    for path in rtl tb tests/cases design.json; do
+      [ -e "$source/$path" ] || { echo "port trace: $source/$path is missing" >&2; exit 1; }
+    done
+    cp -r "$source/rtl" "$source/tb" "$source/design.json" "$out/$version/"
+    cp -r "$source/tests/cases" "$out/$version/tests/"
+  else
+    git -C "$root" archive "$source" rtl tb tests/cases design.json | tar -x -C "$out/$version"
+  fi
 done
 
 # RUNS

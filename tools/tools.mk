@@ -31,6 +31,7 @@ endef
 # SIMULATION
 POPPY ?= poppy
 SCAN_SHIFT = POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/scan_shift.sh
+SRAM_HOLD = POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/sram_hold.sh
 XCHECK = POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/xcheck.sh
 ACTIVITY = POPPY=$(POPPY) LAYPNR=$(LAYPNR) tools/activity.sh
 BENCH_PERIOD = POPPY=$(POPPY) tools/bench_period.sh
