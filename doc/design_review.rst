@@ -241,8 +241,8 @@ The power plan and the clock tree plan of release 1.2 (specification, sections "
    * - G12
      - note
      - In capture (scan_en 0, test_mode 1) every gate follows its functional enable from the scanned state, so a scanned SRAM select and write can write the SRAM at the capture edge, as in release 1.1.
-     - Open. Stated in the specification's power section and in the integration notes for test. From release 1.3 the capture mode is timed (constraints/capture.sdc), but the patterns must still model the SRAM write.
-     - Sign-off times capture at every corner from release 1.3; no test covers the SRAM write.
+     - Release 2.1 fixes the shift half: every SRAM port is held deselected, with its clock gate closed, while scan_en is 1, as a metal-only ECO on spare cells (specification, "SRAM test hold"; findings U1 to U18). The capture half stays: at a capture edge a scanned select can still write its SRAM, so patterns treat SRAM contents as unknown after any capture. From release 1.3 the capture mode is timed (constraints/capture.sdc).
+     - Shift: the test-mode bench on the ECO netlist (make sram-hold), which fails on the base and on the ECO left with rst_n high (make sram-hold-fails), make hold-fanin and make hold-unit. Capture: no test covers the SRAM write.
    * - G13
      - note
      - Behind the register gates, the equalizer, SOVA and RS unit gates now save only the edges of the flops they drive directly, about 0.4 mW, against the cost of their copies.
@@ -379,3 +379,108 @@ The removal of the equalizer, SOVA and RS unit gates came from the clock tree tr
      - The interface note did not record that CONTROL.gate_enable changed meaning, and gave ``clk`` as 80 MHz only. The field has no effect at a port, so mutants of the re-estimator gate's enable would survive the port-level bench.
      - Recorded in the interface note, and ``clk`` is given by grade. No assertion was added: the re-estimator gate's closed fraction is measured by make activity, which does not fail on a changed fraction, and the default mutant draw drew no mutant there.
      - make activity; the +test=registers readback.
+
+Review of the release 2.1 spare plan and SRAM test hold
+-------------------------------------------------------
+
+The spare cell plan and the SRAM test hold (specification, sections "Spare cells and metal-only changes" and "SRAM test hold") went to a reviewer who had no part in them, with the requirements, the specification, the interface note and the patched memory wrappers of both kits alone. The reviewer simulated the patched 256x32 wrapper of each kit with stand-in models (no clock edge and no write over 200 shift cycles of random requests, one of each at a capture edge), checked the planned or2 and nor2 wiring against the RTL function with a SAT query, and modelled the reset synchronizer with its bypass from the specification's words. U1 to U18 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - U1
+     - bug
+     - The equivalence checks hold scan_en at 0, where the held select equals the old one, so an ECO that leaves the new gates' second input on the tie net, or on any net that is 0 in the functional mode, passes them.
+     - Two checks that see scan_en. flow/hold_fanin.tcl requires scan_en among the fan-in start points of all 36 pins (18 SRAM selects, 18 port gate enables). The test-mode bench runs on the ECO netlist and fails on any changed SRAM word, any port clock edge and any select low in shift.
+     - make hold-fanin (passes on the patched netlist and the ECO layout, fails on all 36 pins of the base netlist); make sram-hold and sram-hold-fails (run record 23).
+   * - U2
+     - bug
+     - No bench of the RTL drives scan_en to 1, so deleting the hold in either kit's wrapper survives every run.
+     - A unit bench of all four wrappers drives random requests with scan_en at 1 and checks the macro's select pins, the port clocks and the contents, and the functional path with scan_en at 0. Mutants of every changed wrapper line run on it.
+     - make hold-unit; make hold-mutants (46 of 46 mutant runs caught, the unchanged copy passes).
+   * - U3
+     - risk
+     - Every mode holds scan_en by case analysis, so the new paths from scan_en to the 36 pins are never timed, and a scan_en change soon after a clock edge can reach csb while an SRAM edge is open. No entry order was stated.
+     - Tester rule in the specification, the interface note and the integration notes: scan_en and test_mode change only with the clocks stopped low for at least 10 ns before the next rising edge; test_mode rises before scan_en.
+     - None. No timing simulation of the mode changes was run.
+   * - U4
+     - risk
+     - The hold depends on scan_en reaching all nine wrappers through four units and the top; an open or tied port gives X or voids the hold. The rule that every request input comes straight from a register no longer holds for the selects.
+     - The patch connects all nine; the wrapper section of the specification states the gate between register and macro.
+     - make hold-fanin on the patched synthesized netlist (scan_en reaches all 36 pins).
+   * - U5
+     - risk
+     - scan_en now has RTL loads: synthesis constraints, the crossing check and the IHP reference must take them.
+     - constraints/synth.sdc already times scan_en as an input (from release 1.2); sign-off's modes hold it by case analysis; the IHP reference is synthesized from the patched copy.
+     - Sign-off crossings of both ECO configurations; the IHP runs (run record 23).
+   * - U6
+     - note
+     - With the gate held closed no edge reaches the macro, so the csb hold seems redundant and costs 18 spares and 18 nets.
+     - Both kept: the deselect is the fix and acts as soon as scan_en rises, while the gate hold acts only from the next low clock phase and saves the shift power.
+     - The test-mode bench checks both (selects high, no port clock).
+   * - U7
+     - note
+     - The 5.2 mW of shift power and the pin slacks rest on the typical-only SRAM view, and one gate's delay undercounts the gate enable path, which now runs through the csb driver.
+     - Marked as estimates in the specification; the slack at the 36 pins is measured on the ECO layout.
+     - Run record 23: at least 3.50 ns of setup at ss (90 MHz) and 0.31 ns of hold at ff at the 36 pins.
+   * - U8
+     - bug
+     - The exit order did not say that scan_en is 0 during the reset edges: an edge with scan_en at 1 loads chain data into a reset synchronizer, and with test_mode falling first the logic's reset can release before the synchronizers are cleared.
+     - Order in the specification: both resets low with scan_en at 1, scan_en falls, three clock edges with test_mode at 1, test_mode falls, three more edges, release.
+     - The test-mode bench leaves test mode in this order (make sram-hold).
+   * - U9
+     - risk
+     - With scan_en at 1 the scan mux bypasses the port registers' synchronous reset, so ready and valid outputs show scanned values during the exit.
+     - Stated: from the first edge after scan_en falls they are 0 until the release.
+     - The test-mode bench checks the four ready and valid outputs from the first edge with scan_en at 0 to the release.
+   * - U10
+     - bug
+     - The exit order left out the ring domain, whose CONTROL register, counters and reset synchronizer are in chain 7, so the core could copy a scanned CONTROL.
+     - ring_rst_n follows rst_n through the order, with three ring_clk edges while scan_en is 0.
+     - The test-mode bench checks CONTROL at its reset value and the counters at 0 after the exit.
+   * - U11
+     - risk
+     - The interface note gave scan_en only as the scan shift enable; the hold, the capture rule and the entry and exit orders are rules for integration and patterns.
+     - The interface note has a test mode section.
+     - None.
+   * - U12
+     - risk
+     - Scanning the selects low protects the SRAMs for one capture pulse only; a second pulse takes them from the functional next state.
+     - The rule is now that SRAM contents are unknown after any capture; scanning the selects low is stated as good for one pulse.
+     - None. No capture pattern was run.
+   * - U13
+     - risk
+     - Only the base was said to be signed off at both grades; the rerouted nets near the SRAM pins and the new loads on the scan_en nets could move timing and electrical figures.
+     - Each grade has an ECO configuration with every mode and check of the base.
+     - Sign-off of signoff/iliamna_fec_90_eco.toml and signoff/iliamna_fec_eco.toml (run records 23 and 24).
+   * - U14
+     - risk
+     - It was unclear whether the frozen table lists the layers that may change or those that stay; the macros are drawn up to met4 and the grid uses met1 and met4, so "everything up to li1 is the base" was wrong.
+     - The frozen table keeps base_layers (every cell with its own layers, macros included), placement and the clock tree, and the layers via4 and met5. The block has no metal fill. Sign-off's frozen check is the only layer comparison.
+     - Sign-off frozen of both ECO configurations.
+   * - U15
+     - risk
+     - The mix does not follow its own figures: XOR and XNOR are a fifth of the netlist's gates but one of 14 spares, the XOR is of strength 1, and no trial shows that release 1.1's cone fits in two clusters.
+     - The specification gives the reasons (arithmetic holds most XORs; an XNOR is an XOR and an inverter) and the XOR's strength. The mix was kept.
+     - None. No trial ECO of release 1.1's change on the base was run.
+   * - U16
+     - risk
+     - The reach is a straight-line distance that ignores detours round the macros, and no wire delay budget is given; the port clusters were held only to any cell within 50 um.
+     - The specification says what the reach does not count. The ECO reports the routed length of every new net.
+     - Run record 23: the 36 new nets are 2.9 to 82.5 um long.
+   * - U17
+     - risk
+     - "The nearest leaf net" may be behind an unrelated register gate or in the ring domain, and no rule chose the reset of a spare flop.
+     - The specification names the leaf by the register's function and domain, the reset net, and a gate in front of D for a synchronous reset.
+     - None. No trial ECO with a spare flop was run.
+   * - U18
+     - note
+     - Port 1 of the 1rw1r macro has no web pin.
+     - Corrected.
+     - None.

@@ -28,7 +28,7 @@ Port                   Dir   Width  Clock       Edge   Function
 ``ring_rst_n``         in    1      async       north  register ring reset, active low
 ``ring_in``            in    1      ring_clk    north  serial frame input
 ``ring_out``           out   1      ring_clk    north  serial frame output
-``scan_en``            in    1                  north  scan shift enable
+``scan_en``            in    1                  north  scan shift enable, holds the SRAMs
 ``test_mode``          in    1                  north  test mode, bypasses the reset synchronizers
 ``scan_in``            in    8      see below   north  scan chain inputs
 ``scan_out``           out   8      see below   north  scan chain outputs
@@ -216,6 +216,31 @@ Ring reset alone:
 - The core sees the ring's reset as a synchronized level, keeps its last copy of CONTROL, ignores the crossings' toggles while the level is asserted, and counts the status words that it cannot send.
 
 Each side sends its own reset to the other as a level, held until the other side acknowledges it. While that level is asserted the receiver ignores toggles from the sender and reloads its edge detectors from its synchronizer outputs. The sender makes no request until the other side has acknowledged the release. A reset of one side therefore never creates or loses a request on either toggle crossing, however short it is.
+
+Test modes
+----------
+
+================ ========== =========== ======================================================
+Mode             scan_en    test_mode   Behaviour
+================ ========== =========== ======================================================
+functional       0          0           normal operation
+shift            1          1           the eight chains shift; every SRAM port is held deselected and unclocked
+capture          0          1           one functional edge from the scanned state; SRAMs can be written
+================ ========== =========== ======================================================
+
+From release 2.1 the SRAMs keep their contents over shift. A capture edge can write them from the scanned selects, so patterns must treat SRAM contents as unknown after any capture. Scanning the select registers low protects the contents for one capture pulse only.
+
+``scan_en`` and ``test_mode`` change only while ``clk`` and ``ring_clk`` are stopped low, for at least 10 ns before the next rising edge. To enter test mode, ``test_mode`` rises and then ``scan_en``.
+
+To leave test mode:
+
+1. ``rst_n`` and ``ring_rst_n`` go low while ``scan_en`` is still 1.
+2. ``scan_en`` falls.
+3. At least three ``clk`` and three ``ring_clk`` edges pass with ``test_mode`` at 1 and both resets low.
+4. ``test_mode`` falls.
+5. At least three more ``clk`` edges pass with both resets low, then both resets rise.
+
+From the first edge after ``scan_en`` falls, ``sample_ready``, ``descriptor_ready``, ``byte_valid`` and ``status_valid`` are 0 until the resets rise, and the ring comes out of the sequence at its reset values. If ``scan_en`` and ``test_mode`` fall with ``rst_n`` high, the scanned state runs and can write the SRAMs at the first functional edges.
 
 Where requests meet
 -------------------

@@ -89,6 +89,7 @@ Port             Dir  Function
 ================ ==== =================================================
 clk              in   core clock; each port's clock is gated with its select
 rst_n            in   core logic reset
+scan_en          in   from release 2.1: holds both ports deselected and their gates closed
 p0_enable        in   port 0 access this cycle
 p0_write         in   port 0 access is a write
 p0_mask          in   byte write enables, 4 bits
@@ -100,7 +101,7 @@ p1_address       in   word address
 p1_rdata         out  read data of port 1, from the capture register
 ================ ==== =================================================
 
-Every request input must come straight from a register. A read requested in cycle n is sampled by the macro at the end of cycle n, its data appears after the falling edge of cycle n + 1 and is loaded into the wrapper's capture register at the end of cycle n + 1. The data is therefore usable from cycle n + 2, and holds until the next read of that port completes. Read data arrives half a period before the capture edge on sky130, so the capture register is the only load of the macro's output and nothing is computed on read data before it. The wrapper asserts that port 0 never writes the address that port 1 reads in the same cycle.
+Every request input must come straight from a register. A read requested in cycle n is sampled by the macro at the end of cycle n, its data appears after the falling edge of cycle n + 1 and is loaded into the wrapper's capture register at the end of cycle n + 1. The data is therefore usable from cycle n + 2, and holds until the next read of that port completes. Read data arrives half a period before the capture edge on sky130, so the capture register is the only load of the macro's output and nothing is computed on read data before it. The wrapper asserts that port 0 never writes the address that port 1 reads in the same cycle. From release 2.1 the selects pass one gate of the test hold (section "SRAM test hold") between their register and the macro, and the assertion counts held selects.
 
 Block parameters
 ~~~~~~~~~~~~~~~~
@@ -548,7 +549,7 @@ We sized the spares from the changes that this block has needed or can be expect
 - A fix at the SRAM ports, such as the test hold of this release: two gates for each port, in reach of its control pins.
 - A fix that adds state, such as a sticky flag or a pipeline bit: one or two flops and a few gates.
 
-Every cluster holds the same 18 cells. The gates follow the functions that the netlist itself uses most (6,900 two-input NANDs, 5,200 XOR and XNOR gates, 4,800 inverters, 4,400 AND-OR-invert and OR-AND-invert gates, 2,900 NORs and 2,300 AND-OR selects), at drive strength 2 so that a spare can drive across its reach:
+Every cluster holds the same 18 cells. The gates follow the functions that the netlist itself uses most (6,900 two-input NANDs, 5,200 XOR and XNOR gates, 4,800 inverters, 4,400 AND-OR-invert and OR-AND-invert gates, 2,900 NORs and 2,300 AND-OR selects), weighted towards control logic, where fixes fall. Most of the XOR and XNOR gates sit in the arithmetic (the GF multipliers, the adders and the parity trees), where a fix would replace a unit rather than a gate, so the cluster has one XOR, and an XNOR is the XOR and an inverter of the same cluster. The ORs and the AND are there for forced selects and enables. The gates are of drive strength 2, so that a spare can drive across its reach, except the XOR. The flop is sdfrtp_1, which is 6,042 of the netlist's 8,982 scan flops:
 
 ============ ===== ===============================================================
 Cell         Count Use
@@ -575,7 +576,7 @@ Places
 
 There are two kinds of cluster:
 
-- Port clusters, one outside each SRAM port's control pins. Each port has csb, clk and web together on one edge of the macro (port 0 on the left edge, port 1 on the right edge). The cluster is anchored 8 um beyond the macro edge at the csb pin, and its cells take the free sites nearest the anchor. That is 18 clusters for the nine macros.
+- Port clusters, one outside each SRAM port's control pins. Port 0 has csb, clk and web together on the left edge of the macro, port 1 has csb and clk near the top right corner (near the bottom right in the mirrored macros). The cluster is anchored 8 um beyond the macro edge at the csb pin, and its cells take the free sites nearest the anchor. That is 18 clusters for the nine macros.
 - Grid clusters, one for each 300 um bin of the core that holds at least 20 registers, anchored at the centroid of its registers. The clusters thus follow the data flow: they stand where the registers are, and the macros, the channels and the empty corners get none.
 
 Every cell takes its free site by the placer with the rest of the layout locked, and conb_1 keeps one free site on each side (rule npc.2). The stage writes the inventory (``spares.tsv``) and the reach (``reach.rpt``). Every register must lie within 300 um, one bin pitch, of a cluster centre, and every port cluster must have a cell within 50 um of its csb pin.
@@ -585,16 +586,16 @@ Tie-off
 
 Each cluster's conb_1 drives every input of the cluster from its low output: the gates' inputs, the diodes, and the flop's clock, data, scan data, scan enable and reset. No input floats, every gate output is constant, and the flop is held in reset with Q at 0, so it never switches and the reset X check sees a known value. The high output is left free for an ECO that needs a 1.
 
-The mix has one scan flop a cluster, because scan is full and any flop that an ECO adds must join a chain. The spare flop stands outside the chains and has no clock. An ECO that uses one connects its clock pin to the nearest leaf net of the clock tree (one more sink), and stitches it in by moving one link of the nearest chain: the previous flop's Q to its SCD, its Q to the next flop's SCD and its SCE to the scan_en net. All of this is metal. The chains are stitched by placement, so a chain link lies within the cluster's reach, and the chain file of the scan check must then name the flop.
+The mix has one scan flop a cluster, because scan is full and any flop that an ECO adds must join a chain. The spare flop stands outside the chains and has no clock. An ECO that uses one connects its clock pin to the nearest leaf net of the tree that the new register's function needs: the free ``clk`` tree, or the leaf of the register gate whose enable the new register shares, and a ``ring_clk`` leaf only for a register of the ring domain, which then joins chain 7. Its reset pin goes to the asynchronous reset net of its neighbours (``logic_rst_n``), and a register with a synchronous reset takes it through a spare gate in front of D. It is stitched in by moving one link of the nearest chain of its clock: the previous flop's Q to its SCD, its Q to the next flop's SCD and its SCE to the scan_en net. All of this is metal. The chains are stitched by placement, so a chain link lies within the cluster's reach, and the chain file of the scan check must then name the flop. The mix has no delay cell, so a hold repair of such an ECO uses a buffer or an inverter pair.
 
 How an ECO reaches them
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 An ECO script picks, by query, the nearest unused spare of the master it needs to the pins it serves, takes the spare's inputs off the tie net, and connects them and its output to the nets of the change. Unused inputs stay tied. The nets whose pins changed lose their wires and are routed again, the fill stays in place, and no cell is added, moved, resized or removed.
 
-The kit's layer map draws, from the bottom, the wells, diffusion and taps, poly, the implants, licon1, li1, mcon, met1, via, met2, via2, met3, via3, met4, via4 and met5. The cells are drawn up to li1, the router uses met1 to met4, and via4 and met5 carry only the power grid. A metal-only change may alter mcon, met1, via, met2, via2, met3, via3 and met4, the layers on which the router works, so at most eight masks are made again. Everything up to li1 is the base (the cells, taps, fill and the macros' bodies), and via4 and met5 stay as well. Each ECO's sign-off configuration lists these layers in its [frozen] table.
+The kit's layer map draws, from the bottom, the wells, diffusion and taps, poly, the implants, licon1, li1, mcon, met1, via, met2, via2, met3, via3, met4, via4 and met5. The standard cells are drawn up to li1 and have their pins there, the router uses met1 to met4, and via4 and met5 carry only the power grid. A metal-only change may alter mcon, met1, via, met2, via2, met3, via3 and met4, the layers on which the router works, and li1 only by the bottom enclosures of new mcon vias on cell pins, so at most nine masks are made again. The base is every cell as placed, with its own layers (standard cells, taps, fill and the SRAM macros, whose bodies reach met4), and via4 and met5 stay as well. Each ECO's sign-off configuration holds this in its [frozen] table: base_layers, placement and the clock tree's cells, and the layers via4 and met5. The block has no metal fill, so none has to be redrawn after a change.
 
-The antenna rule is met without new diodes. The reach keeps ECO wires short, the router cures a violation with metal bridges (a jump to a higher layer next to the gate), and where that is not enough a spare diode of the nearest cluster is wired to the input, which is a metal change.
+The antenna rule is met without new diodes. The reach keeps ECO wires short, the router cures a violation with metal bridges (a jump to a higher layer next to the gate, which is not available for a wire already on met4), and where that is not enough a spare diode of the nearest cluster is wired to the input below the layer that breaks the ratio, which is a metal change. The reach is measured in straight lines and does not count a detour round a macro.
 
 Cost
 ~~~~
@@ -616,8 +617,18 @@ IHP MEN/WEN/REN  from p0_enable, p1_enable             from the held selects
 
 The hold keys on ``scan_en``, not on ``test_mode``. The locked testbench's ``registers`` run decodes a whole block with ``test_mode`` at 1 and ``scan_en`` at 0 (the reset bypass under test), and nothing at the pins tells that run from capture, so a hold on ``test_mode`` would break it. In the functional mode and in that run nothing changes.
 
-We decided the port 1 hold and the gate hold from the release 2.0 reports. Port 0 writes, so its deselect is the fix. Port 1 only reads, and a read leaves the contents as they are, but the SRAM Liberty charges every clock edge alike, selected or not (9.59 pJ an edge for the 256-word macro and 13.81 pJ for the 512-word one), and a deselect alone does not stop the clock, because the port gate follows the select. With half of the scrambled selects high, the nine macros' 18 ports draw about 5.2 mW through shift at 25 MHz, which the gate hold saves. On timing, the release 2.0 layout has at least 4.31 ns of setup slack at every csb pin and 3.74 ns at every port gate enable at ss and 90 MHz, and at least 0.20 ns of hold slack at ff, against about 0.2 to 0.4 ns for one gate, which only adds delay. Both ports therefore get both holds. On the layout the ECO puts two spares in front of each port: an or2 of the old csb net and scan_en for csb, and a nor2 of the same two for the gate enable, which equals the held select because the old csb is the inverted select. That is 36 spare gates from the 18 port clusters, and about 108 nets whose pins change: per port the old and new csb and gate enable nets, the scan_en nets that take the new loads and the tie nets that give up inputs.
+We decided the port 1 hold and the gate hold from the release 2.0 reports. Port 0 writes, so its deselect is the fix. Port 1 only reads, and a read leaves the contents as they are, but the SRAM Liberty charges every clock edge alike, selected or not (9.59 pJ an edge for the 256-word macro and 13.81 pJ for the 512-word one), and a deselect alone does not stop the clock, because the port gate follows the select. With half of the scrambled selects high, the nine macros' 18 ports draw about 5.2 mW through shift at 25 MHz by this Liberty, which has only a typical corner, so the figure is an estimate. The gate hold saves it. On timing, the release 2.0 layout has at least 4.31 ns of setup slack at every csb pin and 3.74 ns at every port gate enable at ss and 90 MHz, and at least 0.20 ns of hold slack at ff (also from the typical SRAM view), against one gate and a short wire at csb, and at the gate enable the csb driver, one gate and a wire, all of which only add delay. Both ports therefore get both holds. The deselect is the fix, and it holds from the moment scan_en rises. The gate hold only takes effect at the next low phase of the clock, since the gate's latch is open then, and saves the shift power. On the ECO layout the 36 pins keep at least 3.50 ns of setup and 0.31 ns of hold slack (run record 23). On the layout the ECO puts two spares in front of each port: an or2 of the old csb net and scan_en for csb, and a nor2 of the same two for the gate enable, which equals the held select because the old csb is the inverted select. That is 36 spare gates from the 18 port clusters, and about 108 nets whose pins change: per port the old and new csb and gate enable nets, the scan_en nets that take the new loads and the tie nets that give up inputs.
 
-Capture stays as it was. At a capture edge a scanned select can still write its SRAM, so patterns must treat SRAM contents as unknown after a capture, or scan the selects low before it.
+Capture stays as it was. At a capture edge a scanned select can still write its SRAM, so patterns must treat SRAM contents as unknown after any capture. Scanning the select registers low protects the contents for a single capture pulse only, since a second pulse takes the selects from the functional next state.
 
-Leaving test mode needs an order. With ``test_mode`` at 1 the reset pin reaches the clears directly, and the reset synchronizers' flops are in the chains. If ``scan_en`` and ``test_mode`` fall while ``rst_n`` is high, the scanned state runs and can write the SRAMs at the first functional edge. So ``rst_n`` must go low while ``scan_en`` is still 1, which clears the block through the bypass, and stay low for at least three ``clk`` edges after ``test_mode`` falls, which clears the reset synchronizers before release.
+The scan_en paths to the 36 pins are timed in no mode, because every mode holds scan_en by case analysis. ``scan_en`` and ``test_mode`` must therefore change only while ``clk`` and ``ring_clk`` are stopped low, for at least 10 ns before the next rising edge, which covers the clock tree's insertion at ss (4.34 ns). Entering test mode, ``test_mode`` rises and then ``scan_en``, both with the clocks stopped.
+
+Leaving test mode needs an order. With ``test_mode`` at 1 the reset pins reach the clears directly, and the reset synchronizers' flops are in the chains and take their reset pin as data only while ``scan_en`` is 0. If ``scan_en`` and ``test_mode`` fall while ``rst_n`` is high, the scanned state runs and can write the SRAMs at the first functional edge. The order is:
+
+1. ``rst_n`` and ``ring_rst_n`` go low while ``scan_en`` is still 1, which clears the block through the bypass.
+2. ``scan_en`` falls.
+3. At least three ``clk`` and three ``ring_clk`` edges pass with ``test_mode`` at 1 and both resets low, which clear the reset synchronizers.
+4. ``test_mode`` falls.
+5. At least three more ``clk`` edges pass with both resets low, then both resets rise.
+
+From the first edge after ``scan_en`` falls, the port registers are in reset, so ``sample_ready``, ``descriptor_ready``, ``byte_valid`` and ``status_valid`` are 0 until the release, and the ring comes out with CONTROL at its reset value and every counter at 0.
