@@ -142,6 +142,14 @@ $(BUILD)/spares/spares.odb: $(BUILD)/spares/inputs.sha
 	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/route/route.odb STAGE_OUT=$(@D) $(PNR) flow/spares.tcl > $(@D)/spares.log 2>&1 || { tail -30 $(@D)/spares.log; exit 1; }
 	@head -2 $(@D)/reach.rpt
 
+# The spare inventory of the integration notes is written from the spare stage, and make checks holds the committed copy to it.
+.PHONY: spare-inventory spare-inventory-check
+spare-inventory: $(BUILD)/spares/spares.odb
+	python3 scripts/spare_inventory.py --inventory $(BUILD)/spares/spares.tsv --rst doc/spare_inventory.rst
+spare-inventory-check: $(BUILD)/spares/spares.odb
+	python3 scripts/spare_inventory.py --inventory $(BUILD)/spares/spares.tsv --rst $(BUILD)/spares/spare_inventory.rst
+	cmp doc/spare_inventory.rst $(BUILD)/spares/spare_inventory.rst
+
 # FILL AND FINAL DATABASE
 final: $(BUILD)/final/final.odb
 $(BUILD)/final/inputs.sha: $(BUILD)/spares/spares.odb FORCE
@@ -408,7 +416,7 @@ PORT_TRACE_AFTER ?= $(FIX_SOURCE)
 .PHONY: port-trace
 port-trace: $(FIX_DESIGN)
 	$(PORT_TRACE) $(PORT_TRACE_BEFORE) $(PORT_TRACE_AFTER) $(CHECKS)/port_trace
-checks: bench-90 scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture pin-picture activity model-test unit-rs
+checks: bench-90 spare-inventory-check scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture pin-picture activity model-test unit-rs
 
 # PROJECT CHECKS OF THE ECO
 # The test-mode bench: known SRAM contents, ten chain lengths of random shift and the exit from test mode in the stated
