@@ -6,14 +6,19 @@ set_routing_layers -signal met1-met4 -clock met1-met4
 
 # SCAN ENABLE NETS
 # The scan_en pin buffer and the buffers and inverters behind it, with the polarity of each net. A new load joins the
-# nearest net of true polarity.
+# nearest net of true polarity whose driver has a drive strength of 4 or more: the first ECO joined a net of a buf_1
+# 380 um away from the FS0 port 0 cluster, whose transition then broke the 1.5 ns limit.
 set scan_nets {}
 set queue [list [list [$block findNet scan_en] 1]]
 while {[llength $queue]} {
   lassign [lindex $queue 0] net polarity
   set queue [lrange $queue 1 end]
   if {$polarity && ![$net isDoNotTouch]} {
-    lappend scan_nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {_([0-9]+)$} [[[$iterm getInst] getMaster] getName] -> drive] && $drive >= 4} {
+        lappend scan_nets $net
+      }
+    }
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -41,24 +46,31 @@ proc centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+set scan_pins {}
+foreach net $scan_nets {
+  foreach iterm [$net getITerms] {
+    lappend scan_pins [list {*}[centre $iterm] $net]
+  }
+}
+
 proc nearest_scan_net {x y} {
   set best ""
   set near 1e15
-  foreach net $::scan_nets {
-    foreach iterm [$net getITerms] {
-      lassign [centre $iterm] pin_x pin_y
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$distance < $near} {
-        set near $distance
-        set best $net
-      }
+  foreach pin $::scan_pins {
+    lassign $pin pin_x pin_y net
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance < $near} {
+      set near $distance
+      set best $net
     }
   }
+  set ::scan_reach $near
   return $best
 }
 
-# The nearest spare of a master whose inputs are all still on its cluster's tie net.
-proc take_spare {master x y} {
+# The free spare of a master, one whose inputs are all still on its cluster's tie net, with the least distance to the
+# given place, and with scan set, to the place and to the nearest scan_en net together.
+proc take_spare {master x y {scan 0}} {
   set best ""
   set near 1e15
   foreach inst [$::block getInsts] {
@@ -67,6 +79,10 @@ proc take_spare {master x y} {
     }
     lassign [$inst getLocation] cell_x cell_y
     set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$scan && $distance < $near} {
+      nearest_scan_net $cell_x $cell_y
+      set distance [expr {$distance + $::scan_reach}]
+    }
     if {$distance < $near} {
       set near $distance
       set best $inst
@@ -81,7 +97,8 @@ proc take_spare {master x y} {
 
 # EDITS
 # In front of each SRAM port, an or2 of the old csb net and scan_en drives csb, and a nor2 of the same two drives the
-# port gate's enable, which is the held select because the old csb is the inverted select.
+# port gate's enable, which is the held select because the old csb is the inverted select. The or2 is the spare with
+# the least wire to the csb pin and to a scan_en net, and the nor2 the free one nearest to it.
 set used [dict create]
 set touched [dict create]
 set held_again {}
@@ -112,9 +129,9 @@ foreach macro [$block getInsts] {
     set select_n [$csb getNet]
     set select [$gate getNet]
     lassign [centre $csb] x y
-    set hold [take_spare sky130_fd_sc_hd__or2_2 $x $y]
-    set gate_hold [take_spare sky130_fd_sc_hd__nor2_2 $x $y]
+    set hold [take_spare sky130_fd_sc_hd__or2_2 $x $y 1]
     lassign [$hold getLocation] spare_x spare_y
+    set gate_hold [take_spare sky130_fd_sc_hd__nor2_2 $spare_x $spare_y]
     set scan_net [nearest_scan_net $spare_x $spare_y]
     foreach object [list $macro $gate_inst $hold $gate_hold $select_n $select $scan_net] {
       free $object
@@ -144,7 +161,9 @@ foreach macro [$block getInsts] {
     foreach net [list $select_n $select $held_n $held $scan_net] {
       dict set touched [$net getName] $net
     }
-    puts "spare eco: [$macro getName] port $port: [$hold getName] on csb$port, [$gate_hold getName] on [$gate_inst getName]/GATE, scan_en from [$scan_net getName]"
+    set reach [expr {$::scan_reach / double($dbu)}]
+    puts [format "spare eco: %s port %s: %s on csb%s, %s on %s/GATE, scan_en from %s, %.1f um away" [$macro getName] $port \
+      [$hold getName] $port [$gate_hold getName] [$gate_inst getName] [$scan_net getName] $reach]
     incr edits
   }
 }
