@@ -424,7 +424,12 @@ checks: bench-90 spare-inventory-check scan-shift xcheck-rtl xcheck-netlist xche
 # state writes the SRAMs at the first functional edges. The wrappers' own bench and its mutants, the port trace against
 # release 2.0, and scan shift, reset X checks, clock report and pin check of the ECO as for the base.
 HOLD_CHECKS := $(FIX)/checks
-.PHONY: sram-hold sram-hold-fails hold-unit hold-mutants hold-fanin-netlist hold-fanin hold-checks
+.PHONY: sram-hold sram-hold-fails hold-unit hold-mutants hold-fanin-netlist hold-fanin spare-picture hold-checks
+# The layout with every spare cluster marked, and those whose spares the ECO uses
+spare-picture: $(FIX_LAYOUT)/eco.odb
+	mkdir -p $(HOLD_CHECKS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FIX_LAYOUT)/eco.def PICTURE_PNG=$(HOLD_CHECKS)/spares.png openroad -no_splash -exit flow/spare_picture.tcl > $(HOLD_CHECKS)/spare_picture.log 2>&1 || { tail -5 $(HOLD_CHECKS)/spare_picture.log; exit 1; }
+	@grep -h '^spare picture:' $(HOLD_CHECKS)/spare_picture.log
 sram-hold: $(FIX_LAYOUT)/eco.odb
 	$(SRAM_HOLD) $(FIX_LAYOUT)/eco.odb $(BUILD)/place/chains.tsv $(HOLD_CHECKS)/sram_hold ordered
 sram-hold-fails: $(BUILD)/eco/eco.odb $(FIX_LAYOUT)/eco.odb
@@ -449,7 +454,7 @@ hold-unit: $(FIX_DESIGN)
 	python3 tests/unit/memory/run.py --source $(FIX_SOURCE) --work $(HOLD_CHECKS)/unit_memory
 hold-mutants: $(FIX_DESIGN)
 	python3 eco/hold_mutants.py --source $(FIX_SOURCE) --work $(HOLD_CHECKS)/mutants
-hold-checks: port-trace hold-fanin sram-hold sram-hold-fails hold-unit hold-mutants $(FIX)/synth/synth.v $(FIX_LAYOUT)/eco.max.spef $(FIX_LAYOUT)/eco.min.spef
+hold-checks: port-trace hold-fanin spare-picture sram-hold sram-hold-fails hold-unit hold-mutants $(FIX)/synth/synth.v $(FIX_LAYOUT)/eco.max.spef $(FIX_LAYOUT)/eco.min.spef
 	$(SCAN_SHIFT) $(FIX_LAYOUT)/eco.odb $(BUILD)/place/chains.tsv $(HOLD_CHECKS)/scan
 	$(XCHECK) $(HOLD_CHECKS)/xcheck_rtl rtl $(FIX_RTL)
 	$(XCHECK) $(HOLD_CHECKS)/xcheck_synth netlist $(FIX)/synth/synth.v
