@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. The release for the chip is 2.0, which adds a 90 MHz speed grade on one layout that is signed off both at 90 MHz and at 80 MHz. It keeps release 1.3's outline, pin map, pin buffers, pin edges and keep-out, so the abstract keeps every pin. Its routed netlist holds 52,019 placed standard cells (fill, decap and taps aside) and nine SRAM macros. It runs its core at 90 or 80 MHz by grade and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
+iliamna-fec is delivered as a hard macro for sky130_fd_sc_hd. The release for the chip is 2.1: release 2.0's layout with 1,008 spare cells in its base layers, and a metal-only change on them that keeps the SRAM contents over scan shift. Like release 2.0 it has a 90 MHz speed grade on one layout that is signed off both at 90 MHz and at 80 MHz, and it keeps release 1.3's outline, pin map, pin buffers, pin edges and keep-out, so the abstract keeps every pin. Its routed netlist holds 53,027 placed standard cells (fill, decap and taps aside), 1,008 of them spares, and nine SRAM macros. It runs its core at 90 or 80 MHz by grade and its register ring at 20 MHz, and takes its supplies on met5. These notes give what chip integration needs to place, power, clock, time and test the block. The ports and their behaviour are in the interface note, and the internal organisation is in the specification.
 
-Unless a figure names another source, it comes from release 2.0: ``make handoff`` on the working build whose whole sign-off runs of both grades recorded the release figures (SIGNOFF PASS, run 20). The hand-off SPEF is sign-off's extraction of the same layout (the kit's calibre rules, maximum at ss_100C_1v60 and minimum at ff_n40C_1v95, with the kit's via resistances), and the hand-off sessions time each corner with the block's own constraints. Their worst setup slack at ss_100C_1v60 equals sign-off's at both grades (+0.813 ns at 90 MHz, +2.202 ns at 80 MHz). Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
+Unless a figure names another source, it comes from release 2.0 (run 20), whose placement, tree and port paths release 2.1 keeps; the figures of release 2.1 are in run records 22 to 24 and the README. The hand-off SPEF is sign-off's extraction of the same layout (the kit's calibre rules, maximum at ss_100C_1v60 and minimum at ff_n40C_1v95, with the kit's via resistances), and the hand-off sessions time each corner with the block's own constraints. Their worst setup slack at ss_100C_1v60 equals sign-off's at both grades (+0.813 ns at 90 MHz, +2.202 ns at 80 MHz). Every timing figure on an SRAM pin is an estimate, because the SRAM views are characterized at the typical corner only and carry a 10% derate.
 
 Speed grades
 ------------
@@ -137,9 +137,11 @@ shift    scan_en = 1, test_mode = 1      40 ns               40 ns       10 ns i
 capture  scan_en = 0, test_mode = 1      40 ns               40 ns       10 ns in and out on every port
 =======  ==============================  ==================  ==========  ====================================
 
-In shift the re-estimator's unit gate and every register clock gate take ``scan_en`` as their test enable and are open. The SRAM port gates have their test enable tied low, so in shift a port is clocked exactly when its scrambled select is high, as an ungated port would be, and the SRAM contents are not kept over shift.
+In shift the re-estimator's unit gate and every register clock gate take ``scan_en`` as their test enable and are open. From release 2.1 every SRAM port is held deselected while ``scan_en`` is 1, and its clock gate is held closed, so the SRAMs keep their contents over shift and the nine macros are not clocked (specification, "SRAM test hold"). Up to release 2.0 the scrambled selects wrote the SRAMs at random through shift.
 
-In capture every gate follows its functional enable from the scanned state, so the tester's patterns must model the gates. The enables are timed as clock gating checks at the gates' latches, as in the functional mode. A scanned SRAM select and write can still write the SRAM at the capture edge (design review G12, which stays open).
+In capture every gate follows its functional enable from the scanned state, so the tester's patterns must model the gates. The enables are timed as clock gating checks at the gates' latches, as in the functional mode. A scanned SRAM select and write can still write the SRAM at the capture edge (the capture half of design review G12), so patterns must treat SRAM contents as unknown after any capture. Scanning the select registers low protects the contents for one capture pulse only.
+
+``scan_en`` and ``test_mode`` may change only while ``clk`` and ``ring_clk`` are stopped low, at least 10 ns before the next rising edge, because the paths from ``scan_en`` to the SRAM holds are timed in no mode. To enter test mode, ``test_mode`` rises and then ``scan_en``. To leave it, the order of the interface note's section "Test modes" must be kept: both resets low while ``scan_en`` is 1, then ``scan_en`` low, three edges of each clock, ``test_mode`` low, three more ``clk`` edges, then release. If ``scan_en`` and ``test_mode`` fall with ``rst_n`` high, the scanned state runs and can write the SRAMs at the first functional edges. The test-mode bench of run record 23 shows both.
 
 Both test modes hold ``test_mode`` at 1, so each reset pin reaches the clears of its domain through the bypass. The delay from the pin is bounded to one core period, but removal is not timed from it, so the tester must hold ``rst_n`` and ``ring_rst_n`` steady around every shift and capture edge. Sign-off's crossing search finds these paths in capture and takes them on their listed reason. The paths between ``clk`` and ``ring_clk`` are bounded to one core period with no hold check in every mode, so a capture that pulses both clocks must mask the first synchronizer stages and the registers that they qualify, or pulse one clock at a time. This follows from the constraints and was not tried with patterns.
 
@@ -160,10 +162,21 @@ Shift and capture differ between the grades only in the crossing bound between t
 
 Capture and shift give the same figures at every corner. The timer checks both the functional and the scan data pin of every scan flop whatever ``scan_en`` holds, and it times the gate enables in both modes, so the two modes time the same paths. Sign-off's crossing search takes capture's 7,717 paths from the reset pins through the bypass on their listed reason; shift is not searched, because it only shifts the chains.
 
+Spare cells
+-----------
+
+From release 2.1 the block carries 56 clusters of 18 spare cells, fixed in free sites of the routed layout with every input tied to the cluster's tie cell (specification, "Spare cells and metal-only changes"). Eighteen clusters stand outside the SRAM ports' control pins and 38 at the register centroids of 300 um bins, so every register lies within 272 um of a cluster centre. A later fix can use them by changing mcon, met1 to met4 and their vias, with li1 changed only by the enclosures of new vias on cell pins. The base layers, via4 and met5 stay, and the abstract, the pins and the outline do not change. Release 2.1's ECO uses 36 of them, an or2 and a nor2 at each SRAM port. The picture marks every cluster, red where the ECO uses spares:
+
+.. image:: spares.png
+   :width: 700
+   :alt: the layout with the 56 spare clusters marked, 18 at the SRAM ports in red, 38 grid clusters in green
+
+.. include:: spare_inventory.rst
+
 Hand-off files
 --------------
 
-``make handoff`` writes the views below into ``build/handoff/``, with a SHA256SUMS file over them. The checksums of each release are in its release record (runs/). It reads the routed database (``build/eco/eco.odb`` and ``eco.gds``) and the IHP netlist of the same sources as they stand, never rebuilds them, and stops with a message when one is missing. ``make gds`` and ``make ihp-synth`` build those inputs, and ``BUILD=DIR`` points all three at another build folder. The views of releases 1.0 and 1.1 are written by the same target at their commits (23b3065 and 1ca063d).
+``make handoff`` writes the views below into ``build/handoff/``, with a SHA256SUMS file over them. The checksums of each release are in its release record (runs/). From release 2.1 it reads the ECO's routed database (``build/hold_eco/layout/eco.odb`` and ``eco.gds``) and the IHP netlist of the same sources as they stand, never rebuilds them, and stops with a message when one is missing. ``make gds``, ``make hold-gds`` and ``make ihp-synth`` build those inputs, and ``BUILD=DIR`` points all of them at another build folder. The views of releases 1.0 and 1.1 are written by the same target at their commits (23b3065 and 1ca063d), those of release 2.0 at 126b95a.
 
 ==========================================  ==================================================================
 File                                        Contents
@@ -198,11 +211,11 @@ Other checks
 View checks
 -----------
 
-``make handoff`` ends by running ``scripts/check_handoff.py`` on the views that it wrote. The check holds the abstract and the netlist to the layout, and the timing views and the parasitics to a sign-off run of the same layout, under ``HANDOFF_SIGNOFF`` (default ``build/signoff``). It runs once for each grade: the 90 MHz functional SDC against the 90 MHz sign-off run (``iliamna_fec_90``) and the 80 MHz SDC against the 80 MHz run (``iliamna_fec``). It fails, naming the item, on every mismatch and on any file, section or line that it cannot read. ``make handoff-check-damaged`` copies the views, moves ``ring_in`` 20 um along the north edge of the abstract and deletes the late clock-to-output arc of ``byte_valid`` from the slow view, and passes only when the check then fails with both items named.
+``make handoff`` ends by running ``scripts/check_handoff.py`` on the views that it wrote. The check holds the abstract and the netlist to the layout, and the timing views and the parasitics to a sign-off run of the same layout, under ``HANDOFF_SIGNOFF`` (default ``build/signoff``). It runs once for each grade: the 90 MHz functional SDC against the 90 MHz sign-off run of the ECO layout (``iliamna_fec_90_eco``) and the 80 MHz SDC against its 80 MHz run (``iliamna_fec_eco``). It fails, naming the item, on every mismatch and on any file, section or line that it cannot read. ``make handoff-check-damaged`` copies the views, moves ``ring_in`` 20 um along the north edge of the abstract and deletes the late clock-to-output arc of ``byte_valid`` from the slow view, and passes only when the check then fails with both items named.
 
 The check compares the following:
 
-- Abstract against the layout's DEF (``build/eco/eco.def``). Every signal pin must have the layer and rectangle of its DEF pin, and so the same edge. ``VDD`` and ``VSS`` must lie on met5 alone, with exactly the DEF's pin shapes. SIZE must equal the die. On every obstructed layer, and on every routing layer of the kit, the obstruction must cover the outline less the keep-out, with no rectangle in the keep-out.
+- Abstract against the layout's DEF (``build/hold_eco/layout/eco.def``). Every signal pin must have the layer and rectangle of its DEF pin, and so the same edge. ``VDD`` and ``VSS`` must lie on met5 alone, with exactly the DEF's pin shapes. SIZE must equal the die. On every obstructed layer, and on every routing layer of the kit, the obstruction must cover the outline less the keep-out, with no rectangle in the keep-out.
 - Timing views against flat timing. For every port with a budget in the functional hand-off SDC, at each corner, a slack is computed from the view's arcs under that SDC's period, uncertainty and port delays, and compared with the same port's slack in the sign-off run's timing reports (``timing/func/CORNER/sta.tsv``). The register outside the block is clocked at the flat arrival of the SDC's reference pin. Each input and the clock pin are driven by the kit's ``sky130_fd_sc_hd__buf_4`` of the same corner into the pin's capacitance, and only the load-dependent part of its delay counts, as in the flat run. The SDC's derates (0.95 and 1.05) are applied to the clock-to-output arcs, because the views carry those without derate, and not to the setup and hold arcs, which already include it. An output's load is its ``set_load`` plus the pin's own capacitance, because the view's load axis starts at that capacitance. The tolerance is 50 ps, the hold uncertainty.
 - An output is an endpoint of the reports, so its flat figure is exact. The reports keep one path per endpoint, so an input's flat figure is only a bound on its worst slack. A view that reads above the bound by more than 50 ps fails. An input that reads below its bound by more, or that starts no reported path, is listed as not decided.
 - The fast view must hold the fast clock-to-output: every late clock-to-output arc of the ff view must lie below the early arc of the ss view, and each view's nominal temperature and voltage must match its corner.
