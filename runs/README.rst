@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release records are ``release_1.0.rst``, ``release_1.1.rst``, ``release_1.2.rst``, ``release_1.3.rst`` and ``release_2.0.rst``.
+One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release records are ``release_1.0.rst``, ``release_1.1.rst``, ``release_1.2.rst``, ``release_1.3.rst``, ``release_2.0.rst`` and ``release_2.1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +226,33 @@ One row per run that reached a stage worth recording. Slack is in ns at the slow
      - 0
      - 6.08
      - `20_release_2.0_signoff.rst`
+   * - 21
+     - release 2.1 trials: the spare stage on release 2.0's routed layout, the ECO script's bring-up, a first ECO whose scan_en net broke the transition limit
+     - spares placed and routed; ECO routed; sign-off frozen and electrical checks
+     - 0.813 (closure)
+     - 0
+     - 0.133 (closure)
+     - 0
+     - 0
+     - 6.08
+     - `21_spare_cells.rst`
+   * - 22
+     - release 2.1 base: release 2.0's layout with 1,008 spare cells, whole run at 90 MHz and figure run at 80 MHz with --record
+     - SIGNOFF PASS at 90 MHz, 29 checks; figures recorded at 80 MHz
+     - 0.814 at 90 MHz, 2.203 at 80 MHz (sign-off)
+     - 0
+     - 0.133 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `22_base_signoff.rst`
+   * - 23
+     - release 2.1 ECO: the SRAM test hold on 36 spares, whole run at 90 MHz and figure run at 80 MHz with --record
+     - SIGNOFF PASS at 90 MHz, 30 checks with frozen; figures recorded at 80 MHz
+     - 0.813 at 90 MHz, 2.202 at 80 MHz (sign-off)
+     - 0
+     - 0.133 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `23_metal_only_eco.rst`
