@@ -225,7 +225,7 @@ The check compares the following:
 Results
 ~~~~~~~
 
-On the working build of release 2.0 the check passed at both grades, with the same figures for the abstract, the netlist and the SPEF. Differences are view minus flat, in ns.
+On the working build of release 2.1 (the ECO layout, run record 23) the check passed at both grades, with the same figures for the abstract, the netlist and the SPEF. Differences are view minus flat, in ns.
 
 =======================  ====================================================================  ======
 Item                     Result                                                                Status
@@ -233,19 +233,19 @@ Item                     Result                                                 
 signal pins              113 as in the DEF (west 60, east 29, north 24, south 0)               pass
 supply pins              ``VDD`` and ``VSS``, 73 met5 shapes each, as in the DEF               pass
 outline and obstruction  3,019.2 x 2,012.8 um, an L on 8 layers, keep-out open                 pass
-netlist                  52,028 instances and 198,882 connections equal                        pass
-SPEF, ss_100C_1v60       53,167 nets, total C 730.412 pF and R 7,240.0 kohm, every net equal   pass
-SPEF, ff_n40C_1v95       53,167 nets, total C 593.194 pF and R 5,411.0 kohm, every net equal   pass
+netlist                  53,036 instances and 200,934 connections equal                        pass
+SPEF, ss_100C_1v60       53,256 nets, total C 731.738 pF and R 7,271.0 kohm, every net equal   pass
+SPEF, ff_n40C_1v95       53,256 nets, total C 594.225 pF and R 5,438.5 kohm, every net equal   pass
 Liberty, ss_100C_1v60    199 figures at each grade; outputs within -0.013 (``status_data[8]``  pass
                          setup)
-Liberty, ff_n40C_1v95    197 figures at each grade; outputs within -0.005 (``byte_data[5]``    pass
+Liberty, ff_n40C_1v95    197 figures at each grade; outputs within -0.006 (``byte_data[5]``    pass
                          setup)
 fast view                38 outputs, every ff arc below the ss arc                             pass
 =======================  ====================================================================  ======
 
 The largest difference on an output is 13 ps, with the view the more pessimistic, and no input reads above its flat bound by more than 50 ps, at either grade. That is acceptable because 50 ps is the hold uncertainty that every block path carries, so a top timed from the views cannot pass a hold miss that flat timing would see by more than that margin. Inputs can read well below their bound (down to -1.944 ns on the setup of ``descriptor_data[31]`` at ss), and 36 input figures are not decided at each grade. Such a figure is either a pessimistic view or a port whose worst path ends where the reports kept another input's path, and the check cannot tell which. ``rst_n`` and ``ring_rst_n`` have arcs but no budget, and are not compared.
 
-Release 1.3's views (run 17), release 1.2's (run 15), release 1.1's (run 13) and release 1.0's (run 11) passed the same check at 80 MHz. The same check on the layout of run 10 failed on one item, the hold of ``scan_in[5]`` at ss_100C_1v60, which the view read 98 ps above flat timing. That input had no buffer at its pin and drove 0.174 pF of wire, which the view lumps into the pin's capacitance. The scan inputs got buffers at their pins in commit 802a4c3, which the timing repair of later releases could replace. From release 1.3 every pin's buffer is fixed beside it and held. ``make handoff-check-damaged`` failed the check as required, naming ``ring_in`` and the missing arc of ``byte_valid``.
+Release 2.0's views (run 20), release 1.3's (run 17), release 1.2's (run 15), release 1.1's (run 13) and release 1.0's (run 11) passed the same check at 80 MHz. The same check on the layout of run 10 failed on one item, the hold of ``scan_in[5]`` at ss_100C_1v60, which the view read 98 ps above flat timing. That input had no buffer at its pin and drove 0.174 pF of wire, which the view lumps into the pin's capacitance. The scan inputs got buffers at their pins in commit 802a4c3, which the timing repair of later releases could replace. From release 1.3 every pin's buffer is fixed beside it and held. ``make handoff-check-damaged`` failed the check as required, naming ``ring_in`` and the missing arc of ``byte_valid``.
 
 Metal fill
 ----------
