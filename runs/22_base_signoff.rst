@@ -32,4 +32,10 @@ The project's checks on the base (``make checks``):
 - The spare inventory of the integration notes equals the stage's.
 - The activity check, the pictures, the model's tests and the RS unit bench pass.
 
+The picture marks every spare cluster on the ECO layout, whose cells and places are the base's, red where the ECO of run record 23 uses spares (``make spare-picture``, flow/spare_picture.tcl):
+
+.. image:: ../doc/spares.png
+   :width: 700
+   :alt: the layout with its 56 spare clusters: 18 at the SRAM ports' control pins and 38 grid clusters
+
 The base's GDS checksum is in the release record (runs/release_2.1.rst).
