@@ -469,17 +469,27 @@ hold-checks: port-trace hold-fanin spare-picture sram-hold sram-hold-fails hold-
 
 # SIGN-OFF
 # The base is built from a clean build to GDS, then the ECO on it, and each layout is judged in one whole sign-off run at
-# each grade, with its log in the build folder: the 90 MHz runs of both layouts side by side, then the 80 MHz runs. The
-# IHP reference is synthesized only: its bench and gate-level runs, its constraints on the synthesized netlist, and the
-# timing of its netlist with ideal and placed wires. The project's own checks of both layouts follow.
+# each grade, with its log in the build folder: the 90 MHz runs of both layouts, then the 80 MHz runs. The two runs of a
+# grade go side by side only where memory allows: two side by side were killed for memory on a machine with 47 GB (run
+# record 24), so a pair runs side by side only when the machine has SIGNOFF_SIDE_BY_SIDE_GB available, and one after
+# the other otherwise. The IHP reference is synthesized only: its bench and gate-level runs, its constraints on the
+# synthesized netlist, and the timing of its netlist with ideal and placed wires. The project's own checks of both
+# layouts follow.
 # SIGNOFF_FLAGS passes --release or --record to the block's runs.
 SIGNOFF_90 ?= signoff/iliamna_fec_90.toml signoff/iliamna_fec_90_eco.toml
 SIGNOFF_80 ?= signoff/iliamna_fec.toml signoff/iliamna_fec_eco.toml
+SIGNOFF_SIDE_BY_SIDE_GB ?= 64
+SIGNOFF_SIDE_BY_SIDE ?= $(shell awk '/^MemAvailable:/ { print ($$2 >= $(SIGNOFF_SIDE_BY_SIDE_GB) * 1048576) ? 1 : 0 }' /proc/meminfo)
 define signoff_pair
-	pids=""; for config in $(1); do \
-	  signoff run $$config $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$(basename $$config .toml).log 2>&1 & pids="$$pids $$!"; \
+	@if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then echo "signoff: $(1) side by side"; else echo "signoff: $(1) one after the other"; fi
+	failed=0; pids=""; for config in $(1); do \
+	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	    signoff run $$config $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$(basename $$config .toml).log 2>&1 & pids="$$pids $$!"; \
+	  else \
+	    signoff run $$config $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$(basename $$config .toml).log 2>&1 || failed=1; \
+	  fi; \
 	done; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for config in $(1); do tail -n 1 $(BUILD)/signoff_$$(basename $$config .toml).log; done; \
 	test $$failed -eq 0
 endef
