@@ -30,4 +30,4 @@ Two whole runs side by side do not fit in 47 GB at their peaks. From commit 583b
 Release attempt
 ---------------
 
-RESULTS
+A fresh clone of commit 583b775 on this machine, with nothing else running, runs the pairs one after the other. It had built the base and the ECO when this record was written, and its sign-off results are not in this version of the record.
