@@ -30,4 +30,14 @@ Two whole runs side by side do not fit in 47 GB at their peaks. From commit 583b
 Release attempt
 ---------------
 
-A fresh clone of commit 583b775 on this machine, with nothing else running, runs the pairs one after the other. It had built the base and the ECO when this record was written, and its sign-off results are not in this version of the record.
+A fresh clone of commit 583b775 on this machine, with nothing else running but one CI run of another clone (11 min 38 s, passed, beside the first sign-off run), ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` with the pairs one after the other. Its build repeated the table above byte for byte.
+
+================================ ============ ============================================================== ======================
+Run                              Verdict      Figures                                                        Time
+================================ ============ ============================================================== ======================
+base, 90 MHz                     SIGNOFF PASS setup +0.814 ns, hold +0.133 ns, 93.904 mW; record 16 of 16     30 checks, DRC at 1,724 s
+ECO, 90 MHz                      SIGNOFF PASS setup +0.813 ns, hold +0.133 ns, 93.915 mW; frozen 9 of 9;      31 checks
+                                              record 16 of 16
+================================ ============ ============================================================== ======================
+
+The runs at 80 MHz, the IHP runs, the checks and the hand-off were still running when this version of the record was written.
