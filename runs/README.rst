@@ -256,3 +256,13 @@ One row per run that reached a stage worth recording. Slack is in ns at the slow
      - 0
      - 6.08
      - `23_metal_only_eco.rst`
+   * - 24
+     - release 2.1 from a clean checkout of 583b775: base and ECO at both grades with --release, the IHP runs, the checks and the hand-off
+     - SIGNOFF PASS for all four configurations (30, 31, 30 and 31 checks, record 16 of 16 each)
+     - 0.814 and 0.813 at 90 MHz, 2.203 and 2.202 at 80 MHz (sign-off)
+     - 0
+     - 0.133 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `24_release_2.1_signoff.rst`
