@@ -326,7 +326,8 @@ module iliamna_fec_tb;
     wait_cycles(5);
     mac.enabled = 1;
     port_check.enabled = 1;
-    repeat (3) @(posedge ring_clk);
+    // The pass-through register has no reset, so the first ring reset lasts 40 edges with ring_in idle.
+    repeat (40) @(posedge ring_clk);
     #(ring_period_ns / 10.0);
     ring_rst_n = 1;
     wait_cycles(4);
