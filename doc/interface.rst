@@ -158,7 +158,7 @@ Bits     Field        Meaning
 6:0      reserved     0, passed through
 =======  ===========  ==================================================================
 
-A frame is recognised when its start bit reaches the last stage of the shift register, with the whole frame inside. The block then acts on a frame with its node address and ack 0: a write updates the register and a read puts the register in the data field. In both cases the block sets ack. Frames for other nodes pass unchanged. Frames are separated by at least one idle bit. The pass-through register has no reset, so a frame may start on the first ``ring_clk`` edge after ``ring_rst_n`` rises. A start bit found in the last stage less than 40 edges after the ring's reset ended is ignored, so the stale contents of the shift register are never taken for a frame.
+A frame is recognised when its start bit reaches the last stage of the shift register, with the whole frame inside. The block then acts on a frame with its node address and ack 0: a write updates the register and a read puts the register in the data field. In both cases the block sets ack. Frames for other nodes pass unchanged. Frames are separated by at least one idle bit. The pass-through register has no reset, and the block follows where each frame ends through a ring reset of any length. A frame whose start bit enters on the first ``ring_clk`` edge after ``ring_rst_n`` rises, or later, is taken. A frame whose start bit entered before the rise passes whole and unchanged.
 
 Registers
 ~~~~~~~~~
