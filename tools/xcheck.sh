@@ -35,7 +35,7 @@ sram_models "$out"
 # RUN
 status=0
 "$POPPY" sim $POPPY_GATE_OPTIONS --top xcheck_tb \
-  $CELL_MODELS $SRAM_MODELS $design "$here/../tests/xcheck/xcheck_tb.sv" > "$out/xcheck.log" 2>&1 || status=$?
+  $CELL_MODELS $SRAM_MODELS $design "$here/../tests/xcheck/xcheck_tb.sv" ${XCHECK_PLUSARGS:-} > "$out/xcheck.log" 2>&1 || status=$?
 grep '^xcheck:' "$out/xcheck.log" || true
 if [ $status -ne 0 ] || ! grep -q '^xcheck: all control outputs known after reset' "$out/xcheck.log"; then
   grep -v '^xcheck:' "$out/xcheck.log" | grep -i -E 'error|fatal|timeout' | tail -10 >&2 || true
