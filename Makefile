@@ -319,7 +319,8 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha
 # The 90 MHz grade first, then the 80 MHz grade, both on the same layout.
 SIGNOFF_CONFIGS ?= signoff/iliamna_fec_90.toml signoff/iliamna_fec.toml
 # The floorplan check must also fail on a flipped north macro, a ring pin moved to the south edge, a sample pin moved 2 um
-# along the west edge and the byte_ready pin buffer moved 105 um into the die.
+# along the west edge, the byte_ready pin buffer moved 105 um into the die, and the ring chain ending on the first stage
+# of the ring's reset synchronizer.
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --geometry $(BUILD)/floorplan/geometry.json --pins $(BUILD)/floorplan/pins.json \
   --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 ci:
@@ -342,6 +343,10 @@ ci:
 	{ $(FLOORPLAN_CHECK) --def $(BUILD)/place/bad.def > $(BUILD)/place/bad.log; test $$? -eq 1; } && grep 'FAIL macro SURV is N' $(BUILD)/place/bad.log \
 	  && grep 'FAIL pin ring_in' $(BUILD)/place/bad.log && grep 'FAIL pin sample_data\[5\] on met3 at 0.000 1120.790' $(BUILD)/place/bad.log \
 	  && grep 'FAIL pin byte_ready: its buffer pin_byte_ready stands' $(BUILD)/place/bad.log
+	awk -F '\t' '$$3 ~ /^u_ring_reset[.]stage1/ { moved = $$0; next } { print } END { print moved }' $(BUILD)/place/chains.tsv > $(BUILD)/place/bad_chains.tsv
+	{ $(FLOORPLAN_CHECK) --def $(BUILD)/place/place.def --chains $(BUILD)/place/bad_chains.tsv > $(BUILD)/place/bad_chains.log; test $$? -eq 1; } \
+	  && grep 'FAIL chain 7 ends on the synchronizer stage u_ring_reset.stage1' $(BUILD)/place/bad_chains.log \
+	  && test $$(grep -c FAIL $(BUILD)/place/bad_chains.log) -eq 1
 	python3 flow/pins.py --plan $(PIN_PLAN) --geometry $(BUILD)/floorplan/geometry.json --rst $(BUILD)/floorplan/pin_map.rst
 	cmp doc/pin_map.rst $(BUILD)/floorplan/pin_map.rst
 	$(MAKE) equiv

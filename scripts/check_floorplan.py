@@ -20,6 +20,8 @@ PIN_SIDES = {
 ROWS = {"north": ("MX", ["FS2", "FS3", "DIFF0", "SURV"]), "south": ("R0", ["FS0", "FS1", "DIFF1", "RSBUF"])}
 CHAINS = 8
 RING_CHAIN = 7
+# First synchronizer stages, named as the scan stitch finds them
+FIRST_STAGE = re.compile(r"(^|\.)stage1(\$.*)?$")
 GRID = 0.005
 PIN_CELL_DISTANCE = 20.0
 PIN_LOAD_PF = 0.010
@@ -334,7 +336,7 @@ def main():
             wanted = "ring_clk" if chain == RING_CHAIN else "clk"
             if clocks != {wanted}:
                 fail(f"chain {chain} runs on {', '.join(sorted(clocks))}, not {wanted}")
-            if rows[-1]["instance"].endswith("u_stage1"):
+            if FIRST_STAGE.search(rows[-1]["instance"].replace("\\", "")):
                 fail(f"chain {chain} ends on the synchronizer stage {rows[-1]['instance']}")
             for row in rows:
                 if row["instance"].replace("\\", "") not in design["components"]:
