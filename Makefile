@@ -360,11 +360,15 @@ ci:
 CHECKS := $(BUILD)/checks
 SCAN_NETLIST ?= $(BUILD)/eco/eco.odb
 CLOCK_DEF ?= $(BUILD)/eco/eco.def
-.PHONY: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture pin-picture pin-check pin-map checks tools-present signoff
+.PHONY: scan-shift xcheck-rtl xcheck-short-ring xcheck-netlist xcheck-routed clock-report clock-picture pin-picture pin-check pin-map checks tools-present signoff
 scan-shift: $(SCAN_NETLIST)
 	$(SCAN_SHIFT) $(SCAN_NETLIST) $(BUILD)/place/chains.tsv $(CHECKS)/scan
 xcheck-rtl:
 	$(XCHECK) $(CHECKS)/xcheck_rtl rtl $(RTL)
+# One ring_clk edge short of the power-up minimum, ring_out must show the pass-through register's unknown power-up bit.
+xcheck-short-ring:
+	{ XCHECK_PLUSARGS=+ring_reset_edges=39 $(XCHECK) $(CHECKS)/xcheck_short_ring rtl $(RTL); test $$? -eq 1; } \
+	  && grep '^xcheck: ring_out unknown' $(CHECKS)/xcheck_short_ring/xcheck.log
 xcheck-netlist: $(BUILD)/synth/synth.v
 	$(XCHECK) $(CHECKS)/xcheck_synth netlist $<
 xcheck-routed: $(BUILD)/eco/eco.odb
@@ -426,7 +430,7 @@ PORT_TRACE_AFTER ?= $(FIX_SOURCE)
 .PHONY: port-trace
 port-trace: $(FIX_DESIGN)
 	$(PORT_TRACE) $(PORT_TRACE_BEFORE) $(PORT_TRACE_AFTER) $(CHECKS)/port_trace
-checks: bench-90 spare-inventory-check scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture pin-picture activity model-test unit-rs unit-block-control
+checks: bench-90 spare-inventory-check scan-shift xcheck-rtl xcheck-short-ring xcheck-netlist xcheck-routed clock-report clock-picture pin-picture activity model-test unit-rs unit-block-control
 
 # PROJECT CHECKS OF THE ECO
 # The test-mode bench: known SRAM contents, ten chain lengths of random shift and the exit from test mode in the stated

@@ -7,7 +7,7 @@ module xcheck_tb;
   localparam real RingPeriod = 50.0;
   localparam real RingOffset = 3.1;     // keeps the two clocks' edges apart
   localparam int  CoreResetCycles = 64;
-  localparam int  RingResetCycles = 48; // the ring pass-through has no reset and fills with idle bits
+  localparam int  RingResetEdges = 40;  // the power-up minimum, with ring_in at 0
   localparam int  SettleEdges = 3;      // synchronizer and synchronous port reset
   localparam int  RunCycles = 400;
   localparam int  RingRunCycles = 100;
@@ -84,11 +84,16 @@ module xcheck_tb;
     core_released = 1'b1;
   end
 
+  int  ring_reset_edges;
+
   initial begin
+    if (!$value$plusargs("ring_reset_edges=%d", ring_reset_edges)) begin
+      ring_reset_edges = RingResetEdges;
+    end
     ring_edges = 0;
     ring_released = 1'b0;
     ring_rst_n = 1'b0;
-    repeat (RingResetCycles) @(posedge ring_clk);
+    repeat (ring_reset_edges) @(posedge ring_clk);
     #(RingPeriod / 4) ring_rst_n = 1'b1;
     ring_released = 1'b1;
   end
