@@ -112,7 +112,7 @@ scan           ``scan_in``, ``scan_out``         5.0     5.6      2.114 / 1.128 
 
 Input and output budgets are the external delays in ns that the block allows, min delays are 0, and slack is given as input / output in functional mode. The register ring budget is on ``ring_clk`` (50 ns), and chain 7's scan ports are on ``ring_clk`` with 5.0 and 5.6 ns. Every ready and valid output leaves a register, and ``byte_ready`` and ``status_ready`` reach the load enables of the output registers directly, so the MAC's ready inputs are not registered inside the block. From release 1.2 several inputs (``descriptor_valid``, ``sample_valid``, ``status_ready`` among them) also reach the enables of register clock gates, whose clock runs ahead of the registers' mean, so the demodulator's input slack fell from 2.372 to 1.174 ns at 80 MHz in release 1.2 (1.347 ns in release 1.3, 2.447 ns in release 2.0); the timing views carry these as setup arcs of the inputs. The outputs leave from buffers at the east edge. At 90 MHz every port keeps over 1.0 ns of setup slack. Outputs are timed into 0.02 pF on the MAC side and 0.01 pF elsewhere, and inputs are driven by a sky130_fd_sc_hd__buf_4. Every input pin presents its buffer and at most 20 um of wire, 0.0056 pF or less; the timing views give each pin's capacitance.
 
-The resets ``rst_n`` and ``ring_rst_n`` have no budget. They are bounded to one core period (11.111 or 12.5 ns) by a maximum delay and enter through reset synchronizers, so the top may drive them from any clock or none. The reset sequence, and what a reset of one domain alone does, are in the interface note (section "Resets"). Both clocks must run while their reset is asserted.
+The resets ``rst_n`` and ``ring_rst_n`` have no budget. They are bounded to one core period (11.111 or 12.5 ns) by a maximum delay and enter through reset synchronizers, so the top may drive them from any clock or none. The reset sequence, and what a reset of one domain alone does, are in the interface note (section "Resets"). Both clocks must run while their reset is asserted. After power-up, ``ring_rst_n`` stays low for at least 40 ``ring_clk`` edges with ``ring_in`` at 0, so that the pass-through register holds no power-up bits when the reset ends. Behind another node of this kind, count the edges from when that node's output is idle.
 
 Scan
 ----

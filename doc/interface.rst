@@ -103,12 +103,12 @@ A run of samples belongs to the pending descriptor. The run is closed by the des
 - A run closed by the count on a sample without the last flag is dropped (long block). The samples that follow are then accepted and discarded up to and including the next sample with the last flag, and only then is the next descriptor used.
 - Samples offered while no descriptor is pending are accepted and discarded up to and including the next sample with the last flag.
 
-A dropped block produces one status word of kind "dropped" and is never decoded. The last sample of a block is held off (``sample_ready`` low) until the decoder can start that block at once, so every block's latency counts from its own last sample. Earlier samples of the next block are accepted while the current block decodes.
+A dropped block produces one status word of kind "dropped" and is never decoded. Within a run, ``sample_ready`` stays high for every sample except the one that reaches the count, which waits until the decoder can start the block at once, so every block's latency counts from its own last sample. Between runs, the first sample of the next run waits while the closed run is handled, a few cycles, and longer while the dropped-block queue is full. Earlier samples of the next block are accepted while the current block decodes.
 
 Decoded bytes and status words
 ------------------------------
 
-For each codeword, the k = length - 2t message bytes leave on the byte port in order, descrambled, with ``byte_last`` on the last one. Its status word follows on the status port. The status word of codeword n is never offered before byte_last of codeword n has been taken, and bytes of codeword n + 1 are not offered before the status word of codeword n has been taken.
+For each codeword, the k = length - 2t message bytes leave on the byte port in order, descrambled, with ``byte_last`` on the last one. Its status word follows on the status port. The status word of codeword n is never offered before byte_last of codeword n has been taken, and bytes of codeword n + 1 are not offered before the status word of codeword n has been taken. While ``byte_ready`` is high, the bytes of a codeword leave one a cycle, except in a cycle that a correction read of the next codeword takes (section "Where requests meet"). The delay to a codeword's first byte is bound only by the latency.
 
 Status word:
 
@@ -158,7 +158,7 @@ Bits     Field        Meaning
 6:0      reserved     0, passed through
 =======  ===========  ==================================================================
 
-A frame is recognised when its start bit reaches the last stage of the shift register, with the whole frame inside. The block then acts on a frame with its node address and ack 0: a write updates the register and a read puts the register in the data field. In both cases the block sets ack. Frames for other nodes pass unchanged. Frames are separated by at least one idle bit. The pass-through register has no reset, and the block follows where each frame ends through a ring reset of any length. A frame whose start bit enters on the first ``ring_clk`` edge after ``ring_rst_n`` rises, or later, is taken. A frame whose start bit entered before the rise passes whole and unchanged.
+A frame is recognised when its start bit reaches the last stage of the shift register, with the whole frame inside. The block then acts on a frame with its node address and ack 0: a write updates the register and a read puts the register in the data field. In both cases the block sets ack. Frames for other nodes pass unchanged. Frames are separated by at least one idle bit. The pass-through register has no reset, and the block follows where each frame ends through a ring reset of any length. A frame whose start bit enters on the first ``ring_clk`` edge after ``ring_rst_n`` rises, or later, is taken. A frame whose start bit entered before the rise passes whole and unchanged. In test mode the reset synchronizer is bypassed, so a frame is taken when its start bit entered on the third edge before ``ring_rst_n`` rises or later.
 
 Registers
 ~~~~~~~~~
@@ -201,7 +201,9 @@ Each status word the core outputs is sent to the ring by a request and acknowled
 Resets
 ------
 
-Both resets are asserted and released through two-flop synchronizers in their own domains, so they act on clock edges only and need the clock running. At the first edge on which the synchronized reset is seen, the port registers close (``sample_ready``, ``descriptor_ready``, ``byte_valid`` and ``status_valid`` low). The logic behind them is reset one edge later. While a domain is in reset its ports accept nothing. In test mode each synchronizer is bypassed by its reset pin.
+Each reset passes a three-flop reset synchronizer in its own domain, on assertion as well as on release, so it acts on clock edges only and needs the clock running. The port registers close (``sample_ready``, ``descriptor_ready``, ``byte_valid`` and ``status_valid`` low) at the third rising edge of the domain's clock after the reset pin falls, and the readies rise at the fifth edge after it rises. While a domain is in reset its ports accept nothing. In test mode each synchronizer is bypassed by its reset pin, and these are the first and the second edges.
+
+After power-up, ``ring_rst_n`` stays low for at least 40 ``ring_clk`` edges with ``ring_in`` at 0, so that the pass-through register holds no power-up bits when the reset ends. Behind another node of this kind, count the edges from when that node's output is idle.
 
 Core reset alone:
 
@@ -209,13 +211,15 @@ Core reset alone:
 - The first output after the reset is a status word of kind 2 (abort), so the MAC can close a codeword cut short.
 - The block counter restarts at 0.
 - The core asks the ring for a fresh copy of CONTROL, and uses reset defaults until the copy arrives.
+- Status words that the core has not yet sent to the ring, and its pending lost count, are dropped and counted in no register. This covers a word taken less than about one ``ring_clk`` period before ``rst_n`` falls, and any word taken after it falls.
+- Input words accepted before the ports close are dropped with the block, and so is a partial descriptor. Output words taken before they close are delivered.
 
 Ring reset alone:
 
 - The ring registers, counters and CONTROL return to their defaults.
 - The core sees the ring's reset as a synchronized level, keeps its last copy of CONTROL, ignores the crossings' toggles while the level is asserted, and counts the status words that it cannot send.
 
-Each side sends its own reset to the other as a level, held until the other side acknowledges it. While that level is asserted the receiver ignores toggles from the sender and reloads its edge detectors from its synchronizer outputs. The sender makes no request until the other side has acknowledged the release. A reset of one side therefore never creates or loses a request on either toggle crossing, however short it is.
+Each side sends its own reset to the other as a level, held until the other side acknowledges it. While that level is asserted the receiver ignores toggles from the sender and reloads its edge detectors from its synchronizer outputs. The sender makes no request until the other side has acknowledged the release. A reset of one side therefore never creates a request or stalls a crossing, however short it is.
 
 Test modes
 ----------
@@ -247,5 +251,5 @@ Where requests meet
 
 - Each SRAM has a read-write port and a read port. The design never reads and writes one address on the two ports in one cycle. Every memory wrapper asserts this in simulation.
 - Estimate sets: the descriptor writes the set of the next block while the estimator writes the set of the block under decode. When both write in one cycle, the estimator's write goes first and the descriptor word waits one cycle.
-- The block buffer: output, correction and re-encoding never overlap, since a pass starts only after the previous pass's output is taken and re-encoding runs between passes.
+- The block buffer: the correction reads of one codeword can meet the output of the codeword before it. Each correction read goes first and costs the byte port one cycle. Re-encoding runs between passes.
 - CONTROL: see the crossings above.

@@ -72,7 +72,7 @@ Unit             Module         Memories                       Rate
 frame store      frame_store    FS0 to FS3, 512x32             one sample a cycle in
 equalizer        equalizer      EQ, 256x32                     two LLRs per trellis step
 SOVA             sova_decoder   SURV, DIFF0, DIFF1, 256x32     one trellis step per 4 cycles
-RS decoder       rs_decoder     RSBUF, 256x32                  one byte per 32 cycles in, one a cycle out
+RS decoder       rs_decoder     RSBUF, 256x32                  one byte per 32 cycles in, one a cycle out, less a cycle for each correction read that meets the output
 re-estimator     reestimator    borrows all of the above       two carrier-symbols a cycle
 register ring    register_ring  none                           20 MHz serial
 ================ ============== ============================== =====================================

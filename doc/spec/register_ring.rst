@@ -8,7 +8,7 @@ Frames
 
 The node delays the loop by a 40-bit shift register whose last stage drives ``ring_out``. Frame bit b sits in stage b when the start bit reaches stage 39, so the node reads the fields in place. On the next edge it shifts the frame on with ack set, and on a read with the register in the data field. After a start bit the node skips the 39 bits that follow, so only a 1 after them is the next start bit. Neither the shift register nor the skip count has a reset, because frames keep passing while the node is in reset. The count therefore follows every frame through a ring reset of any length. It also clears whenever stages 39 to 1 all hold 0, since no start bit can then be skipped, and that settles it during the power-up reset.
 
-The node acts on a frame only after the settle counter has reached 37. Before that a start bit still starts the skip, and its frame passes unchanged. The counter is cleared by the logic reset and counts every edge after it. Because the logic reset ends three edges after ``ring_rst_n`` rises, 37 is reached exactly 40 edges after the rise. A frame whose start bit entered on the first edge after the rise is therefore taken, and a frame whose start bit entered before the rise passes whole and unchanged. In test mode the synchronizer is bypassed and the window is three edges shorter. Frames are also passed unchanged while the port reset is asserted.
+The node acts on a frame only after the settle counter has reached 37. Before that a start bit still starts the skip, and its frame passes unchanged. The counter is cleared by the logic reset and counts every edge after it. Because the logic reset ends three edges after ``ring_rst_n`` rises, 37 is reached exactly 40 edges after the rise. A frame whose start bit entered on the first edge after the rise is therefore taken, and a frame whose start bit entered before the rise passes whole and unchanged. In test mode the synchronizer is bypassed, so a frame is taken when its start bit entered on the third edge before ``ring_rst_n`` rises or later. Frames are also passed unchanged while the port reset is asserted.
 
 Status words from the core update the counters as follows: CODEWORDS counts kind 0, FAILED kind 0 with bit 0 set, DROPPED kind 1, LAST_STATUS takes every word, and LOST adds the core's lost count sent with the word. Every counter wraps at 2^16.
 
