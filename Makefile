@@ -331,6 +331,7 @@ ci:
 	$(MAKE) hold-unit
 	$(MAKE) hold-fanin-netlist
 	$(MAKE) unit-block-control
+	$(MAKE) unit-ring
 	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/place/place.odb STAGE_OUT=$(BUILD)/place $(PNR) flow/checks.tcl > $(BUILD)/place/checks.log 2>&1 || { tail -30 $(BUILD)/place/checks.log; exit 1; }
 	test -s $(BUILD)/place/checks.log && ! grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/place/checks.log
 	{ CORE_PERIOD_NS=12.5 SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/place/place.odb STAGE_OUT=$(BUILD)/place/period_test $(PNR) flow/checks.tcl > $(BUILD)/place/period_test.log 2>&1; test $$? -ne 0; } \
@@ -410,7 +411,7 @@ ACTIVITY_NETLIST ?= $(BUILD)/synth/synth.v
 activity: $(ACTIVITY_NETLIST)
 	$(ACTIVITY) $(ACTIVITY_NETLIST) $(CHECKS)/activity
 # The model's own tests, which also hold the committed cases to the generator, and the RS unit bench.
-.PHONY: model-test unit-rs unit-block-control
+.PHONY: model-test unit-rs unit-block-control unit-ring
 # The block control unit bench resets the unit in the cycle of each start pulse, which the top-level bench never does,
 # and must catch the lost reset of pass_start that the control mutant draw of the patched RTL holds.
 unit-block-control:
@@ -419,6 +420,8 @@ model-test:
 	python3 -m model.test_model
 unit-rs:
 	python3 tests/unit/rs/run.py
+unit-ring:
+	python3 tests/unit/ring/run.py
 # Every bench run on the RTL with the core clock at the 90 MHz grade's period, whose crossings and waits differ from 80 MHz.
 .PHONY: bench-90
 bench-90:
@@ -430,7 +433,7 @@ PORT_TRACE_AFTER ?= $(FIX_SOURCE)
 .PHONY: port-trace
 port-trace: $(FIX_DESIGN)
 	$(PORT_TRACE) $(PORT_TRACE_BEFORE) $(PORT_TRACE_AFTER) $(CHECKS)/port_trace
-checks: bench-90 spare-inventory-check scan-shift xcheck-rtl xcheck-short-ring xcheck-netlist xcheck-routed clock-report clock-picture pin-picture activity model-test unit-rs unit-block-control
+checks: bench-90 spare-inventory-check scan-shift xcheck-rtl xcheck-short-ring xcheck-netlist xcheck-routed clock-report clock-picture pin-picture activity model-test unit-rs unit-block-control unit-ring
 
 # PROJECT CHECKS OF THE ECO
 # The test-mode bench: known SRAM contents, ten chain lengths of random shift and the exit from test mode in the stated

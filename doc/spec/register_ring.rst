@@ -66,4 +66,4 @@ Verification
 
 ``python3 tests/unit/ring/run.py`` builds the unit testbench in Verilator with both reset synchronizers and the PDK's cell models, and runs it. It writes and reads CONTROL over the ring, reads ID and an unlisted address, writes read-only addresses, passes frames of another node and frames with ack set, and checks the core copy after every step. A monitor fails the run if the copy ever changes to a value other than the last two written or the defaults after a core reset. It sends spaced and back-to-back status words and checks every counter. It covers a ring reset after one and after two CONTROL writes (with words sent while the ring is down), a core reset after one and after two writes, a two-cycle core reset while both toggles are 1, a ring reset while the core waits for its fresh copy, a request still open when the ring resets, 300 words lost while the ring is down, and frames that start on the first ``ring_clk`` edge after ``ring_rst_n`` rises. ``--corrupt`` expects a wrong ID, and the bench then fails.
 
-A stale frame whose start bit reaches the last stage 39 edges after ``ring_rst_n`` rises must be ignored. Under Verilator the PDK's flop primitives pass a value through two chained flops in one edge, so the reset synchronizer ends the logic reset two edges early and this frame is taken. The script therefore runs that case on its own and reports it as a miss, and the main run places the stale start bit at 37 edges. The same bench passes the 39-edge case in a four-state event-driven run.
+Frames across a ring reset are streamed bit by bit, and every returned bit is compared, idle bits included. A read of node 9 (data 0x8500) that starts 1 to 16 edges before the rise is followed one idle bit later by a read of node 4, which must pass unchanged, or by a read of ID, which must be answered. The same frame with data 0xC501 and only idle bits behind it must leave CONTROL at 0x0049. A ring reset of 1 to 4 edges falls at each of 80 edges of a passing node-9 frame, with a read of ID one idle bit behind it. That read must be answered when its start bit entered on the first edge after the rise or later, and pass unchanged otherwise. The script runs the bench twice, with a stale start bit reaching the last stage 37 and 39 edges after the rise, and both runs must pass.

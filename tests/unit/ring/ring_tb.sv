@@ -269,6 +269,187 @@ module ring_tb;
     expect_value({what, " core copy"}, {9'd0, core_copy}, {9'd0, expected});
   endtask
 
+  // BIT STREAMS
+  typedef logic bit_stream[$];
+
+  task automatic add_frame(inout bit_stream bits, input logic [39:0] value);
+    for (int index = 39; index >= 0; index--) begin
+      bits.push_back(value[index]);
+    end
+  endtask
+
+  task automatic add_idle(inout bit_stream bits, input int count);
+    for (int index = 0; index < count; index++) begin
+      bits.push_back(1'b0);
+    end
+  endtask
+
+  function automatic logic [39:0] stream_word(input bit_stream bits, input int start);
+    logic [39:0] value;
+    for (int index = 0; index < 40; index++) begin
+      value[39 - index] = start + index < bits.size() ? bits[start + index] : 1'bx;
+    end
+    return value;
+  endfunction
+
+  // Bit j is driven on falling edge j, sampled on the next rising edge and read back from ring_out 40 edges later.
+  // ring_rst_n changes together with bits fall_at and rise_at, so bit rise_at is sampled on edge 1.
+  task automatic stream(input bit_stream sent, output bit_stream returned, input int fall_at = -1, input int rise_at = -1);
+    returned = {};
+    for (int index = 0; index < sent.size() + 40; index++) begin
+      @(negedge ring_clk);
+      if (index >= 40) begin
+        returned.push_back(ring_out);
+      end
+      ring_in = index < sent.size() ? sent[index] : 1'b0;
+      if (index == fall_at) begin
+        ring_rst_n = 1'b0;
+      end
+      if (index == rise_at) begin
+        ring_rst_n = 1'b1;
+      end
+    end
+  endtask
+
+  // Whole-stream compare
+  task automatic check_stream(input string what, input bit_stream expected, input bit_stream returned, input int starts[$],
+                              input int rise_at);
+    int wrong_bits;
+    bit in_frame;
+    string frames;
+    string idle;
+
+    wrong_bits = 0;
+    for (int index = 0; index < expected.size(); index++) begin
+      if (index >= returned.size() || returned[index] !== expected[index]) begin
+        wrong_bits++;
+      end
+    end
+    if (returned.size() != expected.size()) begin
+      wrong_bits++;
+    end
+
+    checks++;
+    if (wrong_bits == 0) begin
+      return;
+    end
+    errors++;
+
+    frames = "";
+    foreach (starts[i]) begin
+      frames = {frames, $sformatf(", frame at edge %0d back as 0x%010h, expected 0x%010h", starts[i] - rise_at + 1,
+                                  stream_word(returned, starts[i]), stream_word(expected, starts[i]))};
+    end
+
+    idle = "";
+    for (int index = 0; index < expected.size(); index++) begin
+      in_frame = 1'b0;
+      foreach (starts[i]) begin
+        if (index >= starts[i] && index < starts[i] + 40) begin
+          in_frame = 1'b1;
+        end
+      end
+      if (!in_frame && (index >= returned.size() || returned[index] !== expected[index])) begin
+        idle = {idle, $sformatf(" %0d", index - rise_at + 1)};
+      end
+    end
+    if (idle != "") begin
+      idle = {", idle bits wrong at edges", idle};
+    end
+
+    $display("FAIL %s: %0d of %0d bits wrong%s%s", what, wrong_bits, expected.size(), frames, idle);
+  endtask
+
+  task automatic check_control(input string what);
+    logic [15:0] value;
+    access(1'b0, 8'h01, 16'd0, value);
+    expect_value({what, " CONTROL"}, value, ControlDefault);
+    if (value !== ControlDefault) begin
+      write_control(ControlDefault[6:0]);
+    end
+  endtask
+
+  // Ring reset over bits 0 to 34
+  task automatic crossing_frames(input string what, input logic [39:0] first, input int first_edge, input bit second_sent,
+                                 input logic [39:0] second, input logic [39:0] second_back);
+    int rise_at;
+    int first_at;
+    int starts[$];
+    bit_stream sent;
+    bit_stream expected;
+    bit_stream returned;
+
+    rise_at = 35;
+    first_at = rise_at + first_edge - 1;
+    add_idle(sent, first_at);
+    add_frame(sent, first);
+    add_idle(expected, first_at);
+    add_frame(expected, first);
+    starts.push_back(first_at);
+
+    if (second_sent) begin
+      add_idle(sent, 1);
+      add_frame(sent, second);
+      add_idle(expected, 1);
+      add_frame(expected, second_back);
+      starts.push_back(first_at + 41);
+    end
+
+    add_idle(sent, 40);
+    add_idle(expected, 40);
+    stream(sent, returned, 0, rise_at);
+    check_stream(what, expected, returned, starts, rise_at);
+
+    repeat (20) @(posedge ring_clk);
+    check_control(what);
+  endtask
+
+  // Node-9 frame, then an ID read
+  task automatic short_reset_in_frame(input int edges, input int offset);
+    int passing_at;
+    int read_at;
+    int fall_at;
+    int rise_at;
+    int starts[$];
+    logic [39:0] passing;
+    logic [39:0] read;
+    logic [39:0] read_back;
+    bit_stream sent;
+    bit_stream expected;
+    bit_stream returned;
+    string what;
+
+    passing = make_frame(1'b0, 6'h09, 8'h80, 16'h8500, 1'b0);
+    read = make_frame(1'b0, Node, 8'h00, 16'h0000, 1'b0);
+    passing_at = 2;
+    read_at = passing_at + 41;
+    fall_at = passing_at + offset;
+    rise_at = fall_at + edges;
+
+    // Read taken from edge 1
+    read_back = read_at >= rise_at ? make_frame(1'b0, Node, 8'h00, 16'h1FEC, 1'b1) : read;
+
+    add_idle(sent, passing_at);
+    add_frame(sent, passing);
+    add_idle(sent, 1);
+    add_frame(sent, read);
+    add_idle(sent, 40);
+    add_idle(expected, passing_at);
+    add_frame(expected, passing);
+    add_idle(expected, 1);
+    add_frame(expected, read_back);
+    add_idle(expected, 40);
+    starts.push_back(passing_at);
+    starts.push_back(read_at);
+
+    what = $sformatf("ring reset of %0d edges falling %0d edges after the node-9 start bit", edges, offset);
+    stream(sent, returned, fall_at, rise_at);
+    check_stream(what, expected, returned, starts, rise_at);
+
+    repeat (60) @(posedge ring_clk);
+    check_control(what);
+  endtask
+
   // SEQUENCE
   initial begin
     logic [15:0] value;
@@ -281,12 +462,12 @@ module ring_tb;
       stale_release = 1;
     end
 
-    // Both domains leave reset. The first frame starts on the first edge after ring_rst_n rises.
+    // Both domains leave reset, the ring after the power-up minimum of 40 edges. The first frame starts on the first edge after ring_rst_n rises.
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
     monitor_on = 1'b1;
-    repeat (4) @(negedge ring_clk);
+    repeat (40) @(negedge ring_clk);
     allowed_copy = 7'h35;
     other_allowed_copy = 7'h49;
     access(1'b1, 8'h01, 16'h0035, value, 0);
@@ -467,6 +648,70 @@ module ring_tb;
     expect_copy("first-edge frame after a ring reset", 7'h24);
     spaced_status(16'h0000);
     check_counters("after the last ring reset", 0);
+
+    // FRAMES ACROSS THE RING RESET
+    write_control(ControlDefault[6:0]);
+    check_control("before the crossing frames");
+
+    // Stream alignment
+    begin
+      bit_stream sent;
+      bit_stream expected;
+      bit_stream returned;
+      int starts[$];
+
+      // Read without a reset
+      add_frame(sent, make_frame(1'b0, Node, 8'h00, 16'h0000, 1'b0));
+      add_idle(sent, 40);
+      add_frame(expected, make_frame(1'b0, Node, 8'h00, 16'h1FEC, 1'b1));
+      add_idle(expected, 40);
+      starts.push_back(0);
+      stream(sent, returned);
+      check_stream("streamed ID read", expected, returned, starts, 0);
+
+      // Write on edge 1
+      sent = {};
+      expected = {};
+      add_idle(sent, 10);
+      add_frame(sent, make_frame(1'b1, Node, 8'h01, 16'h0035, 1'b0));
+      add_idle(sent, 40);
+      add_idle(expected, 10);
+      add_frame(expected, make_frame(1'b1, Node, 8'h01, 16'h0035, 1'b1));
+      add_idle(expected, 40);
+      starts = {};
+      starts.push_back(10);
+      other_allowed_copy = allowed_copy;
+      allowed_copy = 7'h35;
+      stream(sent, returned, 0, 10);
+      check_stream("streamed write on edge 1", expected, returned, starts, 10);
+      repeat (20) @(posedge ring_clk);
+      check_register("CONTROL from the streamed edge-1 write", 8'h01, 16'h0035);
+      write_control(ControlDefault[6:0]);
+    end
+
+    // Node-4 frame behind the crossing frame
+    crossing_frames("node-4 read behind a frame from edge -9", make_frame(1'b0, 6'h09, 8'h80, 16'h8500, 1'b0), -9,
+                    1'b1, make_frame(1'b0, 6'h04, 8'h00, 16'h0000, 1'b0), make_frame(1'b0, 6'h04, 8'h00, 16'h0000, 1'b0));
+
+    // Node-5 read behind the crossing frame
+    for (int lead = 1; lead <= 16; lead++) begin
+      crossing_frames($sformatf("ID read behind a frame from edge %0d", 1 - lead),
+                      make_frame(1'b0, 6'h09, 8'h80, 16'h8500, 1'b0), 1 - lead,
+                      1'b1, make_frame(1'b0, Node, 8'h00, 16'h0000, 1'b0), make_frame(1'b0, Node, 8'h00, 16'h1FEC, 1'b1));
+    end
+
+    // CONTROL write pattern in the data field
+    for (int lead = 1; lead <= 16; lead++) begin
+      crossing_frames($sformatf("CONTROL write pattern in a frame from edge %0d", 1 - lead),
+                      make_frame(1'b0, 6'h09, 8'h80, 16'hC501, 1'b0), 1 - lead, 1'b0, 40'd0, 40'd0);
+    end
+
+    // Short ring reset inside a passing frame
+    for (int edges = 1; edges <= 4; edges++) begin
+      for (int offset = 0; offset < 80; offset++) begin
+        short_reset_in_frame(edges, offset);
+      end
+    end
 
     $display("RING BENCH END checks %0d errors %0d", checks, errors);
     $finish;

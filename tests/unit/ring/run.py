@@ -36,22 +36,18 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    main_run = run_bench(["+stale_release=3"] + (["+corrupt"] if args.corrupt else []))
-    if main_run is None:
-        print("ring bench ended without its summary")
-        print("0 passed, 1 failed")
-        return 1
-    checks, errors = main_run
-    print(f"ring bench: {checks} checks, {errors} errors")
-
-    # The kit's flop primitives pass a value through two chained stages in one edge under this
-    # simulator, so the reset synchronizer ends the logic reset two edges early here. A stale start
-    # bit at the last ignored edge is then taken, so that run is reported on its own as a known miss.
-    boundary = run_bench(["+stale_release=1"])
-    if boundary is None or boundary[1]:
-        print("MISS stale start bit 39 edges after the reset (reset synchronizer two edges short in this simulator)")
-    else:
-        print("ok   stale start bit 39 edges after the reset")
+    # The stale start bit reaches the last stage 37 edges after the reset in the first run and 39 edges in the second.
+    checks = 0
+    errors = 0
+    for plusargs in (["+stale_release=3"] + (["+corrupt"] if args.corrupt else []), ["+stale_release=1"]):
+        result = run_bench(plusargs)
+        if result is None:
+            print(f"ring bench {' '.join(plusargs)} ended without its summary")
+            print(f"{checks - errors} passed, {errors + 1} failed")
+            return 1
+        print(f"ring bench {' '.join(plusargs)}: {result[0]} checks, {result[1]} errors")
+        checks += result[0]
+        errors += result[1]
     print(f"{checks - errors} passed, {errors} failed")
     return 1 if errors else 0
 
