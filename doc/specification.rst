@@ -506,7 +506,9 @@ The two layouts differ in placement as well as in the tree, because the netlist 
 
 The removal has a cost that the workload does not show. Of the three units' flops, 779 stand in banks too small for a register gate (384 of them are the SOVA output buffer's 3-bit entries) and were gated only by their unit gate. In the workload those gates were open 88% to 93% of the cycles, so the workload power hardly moves, but between blocks these flops now take every clock edge: 3.1 mW at 80 MHz by their instance powers in the workload, which is the most an idle block can add. Of the 8,814 register clock pins of ``clk``, 7,763 (88.1%) stand behind a gate, against 96.3% in release 1.3. The power goals are set on the sustained workload, and we took the tree over the idle saving.
 
-The tree misses its own targets (3.5 ns, 0.20 ns and 0.10 ns) but is no worse than release 1.2's (4.72, 0.46 and 0.17 ns), and the SRAM pins lie within 0.14 ns of the registers' mean. The figures of every trial are in run record 19.
+On the release 2.0 layout the tree misses its own targets (3.5 ns, 0.20 ns and 0.10 ns) but is no worse than release 1.2's (4.72, 0.46 and 0.17 ns), and the SRAM pins lie within 0.14 ns of the registers' mean. The figures of every trial are in run record 19.
+
+Release 2.2 is laid out again by the same flow, because the register ring's RTL changed, and its tree misses release 1.2's as well: 4.95 ns of insertion and 1.02 / 0.36 ns of skew at ss / ff. On its placement the clusters of two of the re-estimator gate's copies straddle EQ's north-west corner, and one of their leaf nets, under the trunk rule, is routed 2,030 um round EQ through the channel between EQ and FS3, as in release 1.3, so the 49 registers behind the two copies arrive 0.48 to 0.73 ns after the mean. Splitting each copy's cluster wherever its loads lie on two sides of a macro removes the detour (0.41 / 0.17 ns of skew, 4.47 ns of insertion and +1.04 ns of setup at 90 MHz), but on that base the SRAM test hold's metal-only change no longer fits within its spares and its bound on rerouted nets, so release 2.2 keeps the flow's tree (run record 25). Detailed routing also left two SRAM clock pins more than 0.15 ns before the registers' mean, and the ECO round on the routed layout puts a clkbuf_2 in front of each such pin, so the SRAM pins lie within 0.14 ns of the mean.
 
 The layout figures of each class on the 2.0 layouts are in run record 19, with the clock trials.
 
@@ -600,7 +602,9 @@ The antenna rule is met without new diodes. The reach keeps ECO wires short, the
 Cost
 ~~~~
 
-The stage places 56 clusters (18 port and 38 grid clusters) of 1,008 cells and 7,707 um2, which is 1.64% of the 469,157 um2 of standard cells in release 2.0. The farthest register lies 272 um from a cluster centre, and every port cluster has a cell within 49 um of its csb pin (the port 0 pins of FS0 and FS2 face the die edge, so their clusters stand below the macro, 45 and 49 um away; the others lie within 22 um). No cell moves, so the tree and the placement stay, and only the tie nets are routed; wires of neighbouring nets may be moved to make room for them. The spares do not switch. Their leakage is 60 pW a cluster by the typical Liberty, 3.4 nW in all, and the tie nets add no load to any switching net. The base is signed off under both grades' configurations against every release 2.0 target.
+On the release 2.1 base, which is release 2.0's layout, the stage places 56 clusters (18 port and 38 grid clusters) of 1,008 cells and 7,707 um2, which is 1.64% of the 469,157 um2 of standard cells in release 2.0. The farthest register lies 272 um from a cluster centre, and every port cluster has a cell within 49 um of its csb pin (the port 0 pins of FS0 and FS2 face the die edge, so their clusters stand below the macro, 45 and 49 um away; the others lie within 22 um). No cell moves, so the tree and the placement stay, and only the tie nets are routed; wires of neighbouring nets may be moved to make room for them. The spares do not switch. Their leakage is 60 pW a cluster by the typical Liberty, 3.4 nW in all, and the tie nets add no load to any switching net. The base is signed off under both grades' configurations against every release 2.0 target.
+
+On the release 2.2 layout it places 57 clusters (18 port and 39 grid clusters) of 1,026 cells and 7,845 um2, 1.33% of the 588,748 um2 of the other standard cells (fill, taps and decap aside). The farthest register lies 256.3 um from a cluster centre, and the FS0 and FS2 port 0 clusters stand 48 and 46 um from their csb pins, the others within 22 um.
 
 SRAM test hold
 ~~~~~~~~~~~~~~
@@ -621,7 +625,7 @@ We decided the port 1 hold and the gate hold from the release 2.0 reports. Port 
 
 Capture stays as it was. At a capture edge a scanned select can still write its SRAM, so patterns must treat SRAM contents as unknown after any capture. Scanning the select registers low protects the contents for a single capture pulse only, since a second pulse takes the selects from the functional next state.
 
-The scan_en paths to the 36 pins are timed in no mode, because every mode holds scan_en by case analysis. ``scan_en`` and ``test_mode`` must therefore change only while ``clk`` and ``ring_clk`` are stopped low, for at least 10 ns before the next rising edge, which covers the clock tree's insertion at ss (4.34 ns). Entering test mode, ``test_mode`` rises and then ``scan_en``, both with the clocks stopped.
+The scan_en paths to the 36 pins are timed in no mode, because every mode holds scan_en by case analysis. ``scan_en`` and ``test_mode`` must therefore change only while ``clk`` and ``ring_clk`` are stopped low, for at least 10 ns before the next rising edge, which covers the clock tree's insertion at ss (4.95 ns). Entering test mode, ``test_mode`` rises and then ``scan_en``, both with the clocks stopped.
 
 Leaving test mode needs an order. With ``test_mode`` at 1 the reset pins reach the clears directly, and the reset synchronizers' flops are in the chains and take their reset pin as data only while ``scan_en`` is 0. If ``scan_en`` and ``test_mode`` fall while ``rst_n`` is high, the scanned state runs and can write the SRAMs at the first functional edge. The order is:
 
