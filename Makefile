@@ -426,9 +426,10 @@ unit-ring:
 .PHONY: bench-90
 bench-90:
 	$(BENCH_PERIOD) 11.111 $(CHECKS)/bench_90
-# Every output change in every bench run, on release 2.0's RTL and on the patched copy of release 2.1; the two must be
-# equal cycle by cycle.
-PORT_TRACE_BEFORE ?= 126b95a
+# Every output change in every bench run, on this checkout's sources and on the patched copy; the two must be equal
+# cycle by cycle. Each side runs its own bench, so a commit whose locked bench differs from this one's cannot be the
+# other side.
+PORT_TRACE_BEFORE ?= .
 PORT_TRACE_AFTER ?= $(FIX_SOURCE)
 .PHONY: port-trace
 port-trace: $(FIX_DESIGN)
