@@ -508,7 +508,7 @@ The removal has a cost that the workload does not show. Of the three units' flop
 
 On the release 2.0 layout the tree misses its own targets (3.5 ns, 0.20 ns and 0.10 ns) but is no worse than release 1.2's (4.72, 0.46 and 0.17 ns), and the SRAM pins lie within 0.14 ns of the registers' mean. The figures of every trial are in run record 19.
 
-Release 2.2 is laid out again by the same flow, because the register ring's RTL changed, and its tree misses release 1.2's as well: 4.95 ns of insertion and 1.02 / 0.36 ns of skew at ss / ff. On its placement the clusters of two of the re-estimator gate's copies straddle EQ's north-west corner, and one of their leaf nets, under the trunk rule, is routed 2,030 um round EQ through the channel between EQ and FS3, as in release 1.3, so the 49 registers behind the two copies arrive 0.48 to 0.73 ns after the mean. Splitting each copy's cluster wherever its loads lie on two sides of a macro removes the detour (0.41 / 0.17 ns of skew, 4.47 ns of insertion and +1.04 ns of setup at 90 MHz), but on that base the SRAM test hold's metal-only change no longer fits within its spares and its bound on rerouted nets, so release 2.2 keeps the flow's tree (run record 25). Detailed routing also left two SRAM clock pins more than 0.15 ns before the registers' mean, and the ECO round on the routed layout puts a clkbuf_2 in front of each such pin, so the SRAM pins lie within 0.14 ns of the mean.
+Release 2.2 is laid out again by the same flow, because the register ring's RTL changed, and its tree misses release 1.2's as well: 4.95 ns of insertion and 1.02 / 0.36 ns of skew at ss / ff. On its placement the clusters of two of the re-estimator gate's copies straddle EQ's north-west corner, and one of their leaf nets, under the trunk rule, is routed 2,030 um round EQ through the channel between EQ and FS3, as in release 1.3, so the 49 registers behind the two copies arrive 0.48 to 0.73 ns after the mean. Splitting each copy's cluster wherever its loads lie on two sides of a macro removes the detour (0.41 / 0.17 ns of skew, 4.47 ns of insertion and +1.04 ns of setup at 90 MHz), but on that base the SRAM test hold's metal-only change no longer fits within its spares and its bound on rerouted nets, so release 2.2 keeps the flow's tree (run record 25). Detailed routing also left two SRAM clock pins more than 0.15 ns before the registers' mean, and the ECO round on the routed layout puts a clkbuf_2 in front of each such pin, so the SRAM pins lie within 0.14 ns of the mean on the base and 0.16 ns on the ECO layout.
 
 The layout figures of each class on the 2.0 layouts are in run record 19, with the clock trials.
 
