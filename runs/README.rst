@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release records are ``release_1.0.rst``, ``release_1.1.rst``, ``release_1.2.rst``, ``release_1.3.rst``, ``release_2.0.rst`` and ``release_2.1.rst``.
+One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release records are ``release_1.0.rst``, ``release_1.1.rst``, ``release_1.2.rst``, ``release_1.3.rst``, ``release_2.0.rst``, ``release_2.1.rst`` and ``release_2.2.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +266,23 @@ One row per run that reached a stage worth recording. Slack is in ns at the slow
      - 0
      - 6.08
      - `24_release_2.1_signoff.rst`
+   * - 25
+     - release 2.2 layout of the mended ring RTL (5ee8aaf) with the SRAM pin rule (ef6b12f): base and ECO at both grades with --record, and the clock tree trials
+     - sign-off checks of the recorded figures (9 or 10 each), frozen 9 of 9 on the ECO
+     - 0.254 and 0.255 at 90 MHz, 1.643 and 1.644 at 80 MHz (sign-off)
+     - 0
+     - 0.108 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `25_release_2.2_layout.rst`
+   * - 26
+     - release 2.2 from a clean checkout of f02a862: base and ECO at both grades with --release, the IHP runs, the checks and the hand-off; make hold-checks at cdb88f5
+     - SIGNOFF PASS for all four configurations (30, 31, 30 and 31 checks, record 16 of 16 each)
+     - 0.254 and 0.255 at 90 MHz, 1.643 and 1.644 at 80 MHz (sign-off)
+     - 0
+     - 0.108 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `25_release_2.2_layout.rst`
