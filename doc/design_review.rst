@@ -432,7 +432,7 @@ The spare cell plan and the SRAM test hold (specification, sections "Spare cells
    * - U8
      - bug
      - The exit order did not say that scan_en is 0 during the reset edges: an edge with scan_en at 1 loads chain data into a reset synchronizer, and with test_mode falling first the logic's reset can release before the synchronizers are cleared.
-     - Order in the specification: both resets low with scan_en at 1, scan_en falls, three clock edges with test_mode at 1, test_mode falls, three more edges, release.
+     - Order in the interface note ("Test modes"): both resets low with scan_en at 1, scan_en falls, clock edges with test_mode at 1 (40 of ring_clk with ring_in at 0), test_mode falls, three more clk edges, release.
      - The test-mode bench leaves test mode in this order (make sram-hold).
    * - U9
      - risk
@@ -442,7 +442,7 @@ The spare cell plan and the SRAM test hold (specification, sections "Spare cells
    * - U10
      - bug
      - The exit order left out the ring domain, whose CONTROL register, counters and reset synchronizer are in chain 7, so the core could copy a scanned CONTROL.
-     - ring_rst_n follows rst_n through the order, with three ring_clk edges while scan_en is 0.
+     - ring_rst_n follows rst_n through the order, with 40 ring_clk edges while scan_en is 0.
      - The test-mode bench checks CONTROL at its reset value and the counters at 0 after the exit.
    * - U11
      - risk

@@ -141,7 +141,7 @@ In shift the re-estimator's unit gate and every register clock gate take ``scan_
 
 In capture every gate follows its functional enable from the scanned state, so the tester's patterns must model the gates. The enables are timed as clock gating checks at the gates' latches, as in the functional mode. A scanned SRAM select and write can still write the SRAM at the capture edge (the capture half of design review G12), so patterns must treat SRAM contents as unknown after any capture. Scanning the select registers low protects the contents for one capture pulse only.
 
-``scan_en`` and ``test_mode`` may change only while ``clk`` and ``ring_clk`` are stopped low, at least 10 ns before the next rising edge, because the paths from ``scan_en`` to the SRAM holds are timed in no mode. To enter test mode, ``test_mode`` rises and then ``scan_en``. To leave it, the order of the interface note's section "Test modes" must be kept: both resets low while ``scan_en`` is 1, then ``scan_en`` low, three edges of each clock, ``test_mode`` low, three more ``clk`` edges, then release. If ``scan_en`` and ``test_mode`` fall with ``rst_n`` high, the scanned state runs and can write the SRAMs at the first functional edges. The test-mode bench (run records 23 and 25) shows both.
+``scan_en`` and ``test_mode`` may change only while ``clk`` and ``ring_clk`` are stopped low, at least 10 ns before the next rising edge, because the paths from ``scan_en`` to the SRAM holds are timed in no mode. To enter test mode, ``test_mode`` rises and then ``scan_en``. To leave it, the order of the interface note's section "Test modes" must be kept, including its 40 ``ring_clk`` edges with ``ring_in`` at 0 before ``test_mode`` falls, which empty the ring's pass-through register of scanned bits. If ``scan_en`` and ``test_mode`` fall with ``rst_n`` high, the scanned state runs and can write the SRAMs at the first functional edges. The test-mode bench (run records 23 and 25) shows both.
 
 Both test modes hold ``test_mode`` at 1, so each reset pin reaches the clears of its domain through the bypass. The delay from the pin is bounded to one core period, but removal is not timed from it, so the tester must hold ``rst_n`` and ``ring_rst_n`` steady around every shift and capture edge. Sign-off's crossing search finds these paths in capture and takes them on their listed reason. The paths between ``clk`` and ``ring_clk`` are bounded to one core period with no hold check in every mode, so a capture that pulses both clocks must mask the first synchronizer stages and the registers that they qualify, or pulse one clock at a time. This follows from the constraints and was not tried with patterns.
 

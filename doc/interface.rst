@@ -240,11 +240,11 @@ To leave test mode:
 
 1. ``rst_n`` and ``ring_rst_n`` go low while ``scan_en`` is still 1.
 2. ``scan_en`` falls.
-3. At least three ``clk`` and three ``ring_clk`` edges pass with ``test_mode`` at 1 and both resets low.
+3. At least three ``clk`` edges and 40 ``ring_clk`` edges pass with ``test_mode`` at 1, both resets low and ``ring_in`` at 0. Behind another node of this kind, the ``ring_clk`` edges count from when that node's output is idle.
 4. ``test_mode`` falls.
 5. At least three more ``clk`` edges pass with both resets low, then both resets rise.
 
-From the first edge after ``scan_en`` falls, ``sample_ready``, ``descriptor_ready``, ``byte_valid`` and ``status_valid`` are 0 until the resets rise, and the ring comes out of the sequence at its reset values. If ``scan_en`` and ``test_mode`` fall with ``rst_n`` high, the scanned state runs and can write the SRAMs at the first functional edges.
+From the first edge after ``scan_en`` falls, ``sample_ready``, ``descriptor_ready``, ``byte_valid`` and ``status_valid`` are 0 until the resets rise, and the ring comes out of the sequence at its reset values with an empty pass-through register. With fewer ``ring_clk`` edges in step 3, scanned bits are still in that register when ``ring_rst_n`` rises, and the node follows them as frames, so a frame that enters just after the release can be missed or misread. If ``scan_en`` and ``test_mode`` fall with ``rst_n`` high, the scanned state runs and can write the SRAMs at the first functional edges.
 
 Where requests meet
 -------------------

@@ -627,12 +627,6 @@ Capture stays as it was. At a capture edge a scanned select can still write its 
 
 The scan_en paths to the 36 pins are timed in no mode, because every mode holds scan_en by case analysis. ``scan_en`` and ``test_mode`` must therefore change only while ``clk`` and ``ring_clk`` are stopped low, for at least 10 ns before the next rising edge, which covers the clock tree's insertion at ss (4.95 ns). Entering test mode, ``test_mode`` rises and then ``scan_en``, both with the clocks stopped.
 
-Leaving test mode needs an order. With ``test_mode`` at 1 the reset pins reach the clears directly, and the reset synchronizers' flops are in the chains and take their reset pin as data only while ``scan_en`` is 0. If ``scan_en`` and ``test_mode`` fall while ``rst_n`` is high, the scanned state runs and can write the SRAMs at the first functional edge. The order is:
-
-1. ``rst_n`` and ``ring_rst_n`` go low while ``scan_en`` is still 1, which clears the block through the bypass.
-2. ``scan_en`` falls.
-3. At least three ``clk`` and three ``ring_clk`` edges pass with ``test_mode`` at 1 and both resets low, which clear the reset synchronizers.
-4. ``test_mode`` falls.
-5. At least three more ``clk`` edges pass with both resets low, then both resets rise.
+Leaving test mode needs an order, which the interface note gives in its section "Test modes". With ``test_mode`` at 1 the reset pins reach the clears directly, and the reset synchronizers' flops are in the chains and take their reset pin as data only while ``scan_en`` is 0. If ``scan_en`` and ``test_mode`` fall while ``rst_n`` is high, the scanned state runs and can write the SRAMs at the first functional edge. Both resets therefore fall while ``scan_en`` is still 1, which clears the block through the bypass. The edges that follow with ``scan_en`` at 0 and ``test_mode`` at 1 clear the reset synchronizers, and the 40 ``ring_clk`` edges among them, with ``ring_in`` at 0, also empty the ring's pass-through register, which has no reset and holds scan data after shift.
 
 From the first edge after ``scan_en`` falls, the port registers are in reset, so ``sample_ready``, ``descriptor_ready``, ``byte_valid`` and ``status_valid`` are 0 until the release, and the ring comes out with CONTROL at its reset value and every counter at 0.
