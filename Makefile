@@ -267,11 +267,71 @@ $(FIX_LAYOUT)/eco.gds: $(FIX_LAYOUT)/gds.sha
 	  -rd macro_lefs="$(SRAM_LEFS)" -rd layer_map=$(PLATFORM)/sky130hd.lyt \
 	  -rd gds="$(PLATFORM)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -r flow/stream.py > $(FIX_LAYOUT)/stream.log 2>&1 || { tail -30 $(FIX_LAYOUT)/stream.log; exit 1; }
 
+# METAL-ONLY ECO (RELEASE 2.3)
+# Release 2.3 mends the register ring on the ECO layout of release 2.1 (specification, "Register ring mend"): its
+# patch joins release 2.1's in a second copy of the sources, which is synthesized as the reference of the equivalence
+# checks, and the change is made on release 2.1's ECO database with spare cells alone. Nothing above this section
+# changes, so make hold-gds still builds the layout of release 2.1.
+RING := $(BUILD)/ring_eco
+RING_SOURCE := $(RING)/source
+RING_PATCHES := $(FIX_PATCHES) eco/ring.patch
+RING_DESIGN := $(RING)/design.json
+RING_IHP_DESIGN := $(RING)/iliamna_fec_ihp.json
+RING_RTL := $(addprefix $(RING_SOURCE)/,$(RTL))
+RING_LAYOUT := $(RING)/layout
+.PHONY: ring-source ring-synth ring-layout ring-gds
+ring-source: $(RING_DESIGN)
+$(RING)/source.sha: FORCE
+	$(call stamp,$(RING_PATCHES) eco/design_copy.py $(shell find $(FIX_COPIED) -type f -not -path '*/__pycache__/*' | sort))
+$(RING_DESIGN): $(RING)/source.sha
+	rm -rf $(RING_SOURCE)
+	mkdir -p $(RING_SOURCE)
+	cp -r $(FIX_COPIED) $(RING_SOURCE)/
+	rm -rf $(RING_SOURCE)/model/__pycache__
+	for patch in $(RING_PATCHES); do patch --batch --fuzz=0 --no-backup-if-mismatch -d $(RING_SOURCE) -p1 < $$patch || exit 1; done
+	python3 eco/design_copy.py $(RING_SOURCE)/designs/iliamna_fec_ihp.json $(RING_SOURCE) $(RING_IHP_DESIGN)
+	python3 eco/design_copy.py $(RING_SOURCE)/design.json $(RING_SOURCE) $@
+
+ring-synth: $(RING)/synth/synth.v
+$(RING)/synth/inputs.sha: $(RING_DESIGN) $(VIEWS)/done FORCE
+	$(call stamp,$(RING_RTL) $(SDC_FILES) tools/synth.tcl $(SRAM_LIBS) $(SLOW_LIB),$(TOP) $(CORE_PERIOD_NS) $(SYNTH_DONT_USE) $(CLOCK_GATE) $(CLOCK_GATE_BITS) $(call SYNTHESIZE,$(@D)))
+$(RING)/synth/synth.v: $(RING)/synth/inputs.sha
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(RING_RTL)" SYNTH_INCLUDES="" SYNTH_SDC="$(SYNTH_SDC)" \
+	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_MACRO_MODELS="$(SRAM_MODELS)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_CLOCK_GATE_BITS=$(CLOCK_GATE_BITS) \
+	$(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+# The change on release 2.1's ECO database: the count's load moved to the start bit, its reset pins to a high tie, and
+# spare gates for the OR of stages 39 to 1 and the count's clear
+ring-layout: $(RING_LAYOUT)/eco.odb
+$(RING_LAYOUT)/inputs.sha: $(FIX_LAYOUT)/eco.odb FORCE
+	$(call stamp,$(FIX_LAYOUT)/eco.def flow/ring_eco.tcl flow/open.tcl $(SDC_FILES))
+$(RING_LAYOUT)/eco.odb: $(RING_LAYOUT)/inputs.sha
+	SDC=$(FLOW_SDC) STAGE_IN=$(FIX_LAYOUT)/eco.odb STAGE_OUT=$(@D) $(PNR) flow/ring_eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	@grep -h '^ring eco: [0-9]* spares' $(@D)/eco.log
+
+ring-gds: $(RING_LAYOUT)/eco.gds $(RING_LAYOUT)/closure.rpt $(RING)/synth/synth.v
+$(RING_LAYOUT)/extract.sha: $(RING_LAYOUT)/eco.odb FORCE
+	$(call stamp,$(RING_LAYOUT)/eco.def $(EXTRACTION_INPUTS))
+$(RING_LAYOUT)/eco.%.spef: $(RING_LAYOUT)/extract.sha
+	$(call extract,$(RING_LAYOUT)/eco.def,$*,$@)
+$(RING_LAYOUT)/closure.rpt: $(RING_LAYOUT)/eco.max.spef $(RING_LAYOUT)/eco.min.spef flow/closure_report.tcl flow/report.tcl $(SDC_FILES)
+	REPORT=closure SDC=$(SDC) SLOW_SPEF=$(RING_LAYOUT)/eco.max.spef FAST_SPEF=$(RING_LAYOUT)/eco.min.spef STAGE_IN=$(RING_LAYOUT)/eco.odb STAGE_OUT=$(@D) \
+	  $(PNR) flow/closure_report.tcl > $(@D)/closure.log 2>&1 || { tail -30 $(@D)/closure.log; exit 1; }
+	@head -1 $@
+$(RING_LAYOUT)/gds.sha: $(RING_LAYOUT)/eco.odb FORCE
+	$(call stamp,$(RING_LAYOUT)/eco.def flow/stream.py $(SRAM_LEFS))
+$(RING_LAYOUT)/eco.gds: $(RING_LAYOUT)/gds.sha
+	klayout -zz -rd def_file=$(RING_LAYOUT)/eco.def -rd out=$@ -rd tech_lef=$(TECH_LEF) -rd cell_lef=$(CELL_LEF) \
+	  -rd macro_lefs="$(SRAM_LEFS)" -rd layer_map=$(PLATFORM)/sky130hd.lyt \
+	  -rd gds="$(PLATFORM)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -r flow/stream.py > $(RING_LAYOUT)/stream.log 2>&1 || { tail -30 $(RING_LAYOUT)/stream.log; exit 1; }
+
 # IHP REFERENCE
-# The RTL of release 2.1, the patched copy, with the IHP wrappers, synthesized at the slow corner only.
+# The RTL of release 2.3, the copy with both patches, with the IHP wrappers, synthesized at the slow corner only.
 IHP := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-IHP_DESIGN := $(FIX_IHP_DESIGN)
+IHP_DESIGN := $(RING_IHP_DESIGN)
 IHP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(IHP_DESIGN))
 IHP_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 IHP_LIBS := $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(IHP_SRAMS),$(IHP)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
@@ -280,7 +340,7 @@ IHP_MODELS := $(foreach sram,$(IHP_SRAMS),$(IHP)/sg13g2_sram/verilog/$(sram).v)
 IHP_SDC := constraints/ihp.sdc
 IHP_SYNTH_SDC := constraints/ihp_synth.sdc
 ihp-synth: $(BUILD)/ihp/synth/synth.v
-$(BUILD)/ihp/synth/inputs.sha: $(FIX_DESIGN) FORCE
+$(BUILD)/ihp/synth/inputs.sha: $(RING_DESIGN) FORCE
 	$(call stamp,$(IHP_DESIGN) $(IHP_RTL) $(IHP_SDC) $(IHP_SYNTH_SDC) tools/synth.tcl $(IHP_LIBS),$(IHP_RTL) $(IHP_DONT_USE) $(IHP_CLOCK_GATE) $(CLOCK_GATE_BITS) $(call SYNTHESIZE,$(@D)))
 $(BUILD)/ihp/synth/synth.v: $(BUILD)/ihp/synth/inputs.sha
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(IHP_RTL)" SYNTH_INCLUDES="" SYNTH_SDC="$(IHP_SYNTH_SDC)" \
@@ -328,10 +388,12 @@ ci:
 	signoff run signoff/iliamna_fec_90.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 	$(MAKE) hold-source
 	signoff run signoff/iliamna_fec_90_eco.toml --only lock,design,bench --out build/signoff/ci-hold-bench
+	$(MAKE) ring-source
+	signoff run signoff/iliamna_fec_90_ring.toml --only lock,design,bench --out build/signoff/ci-ring-bench
 	$(MAKE) hold-unit
 	$(MAKE) hold-fanin-netlist
 	$(MAKE) unit-block-control
-	$(MAKE) unit-ring
+	$(MAKE) ring-unit
 	SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/place/place.odb STAGE_OUT=$(BUILD)/place $(PNR) flow/checks.tcl > $(BUILD)/place/checks.log 2>&1 || { tail -30 $(BUILD)/place/checks.log; exit 1; }
 	test -s $(BUILD)/place/checks.log && ! grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/place/checks.log
 	{ CORE_PERIOD_NS=12.5 SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/place/place.odb STAGE_OUT=$(BUILD)/place/period_test $(PNR) flow/checks.tcl > $(BUILD)/place/period_test.log 2>&1; test $$? -ne 0; } \
@@ -361,15 +423,11 @@ ci:
 CHECKS := $(BUILD)/checks
 SCAN_NETLIST ?= $(BUILD)/eco/eco.odb
 CLOCK_DEF ?= $(BUILD)/eco/eco.def
-.PHONY: scan-shift xcheck-rtl xcheck-short-ring xcheck-netlist xcheck-routed clock-report clock-picture pin-picture pin-check pin-map checks tools-present signoff
+.PHONY: scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture pin-picture pin-check pin-map checks tools-present signoff
 scan-shift: $(SCAN_NETLIST)
 	$(SCAN_SHIFT) $(SCAN_NETLIST) $(BUILD)/place/chains.tsv $(CHECKS)/scan
 xcheck-rtl:
 	$(XCHECK) $(CHECKS)/xcheck_rtl rtl $(RTL)
-# One ring_clk edge short of the power-up minimum, ring_out must show the pass-through register's unknown power-up bit.
-xcheck-short-ring:
-	{ XCHECK_PLUSARGS=+ring_reset_edges=39 $(XCHECK) $(CHECKS)/xcheck_short_ring rtl $(RTL); test $$? -eq 1; } \
-	  && grep '^xcheck: ring_out unknown' $(CHECKS)/xcheck_short_ring/xcheck.log
 xcheck-netlist: $(BUILD)/synth/synth.v
 	$(XCHECK) $(CHECKS)/xcheck_synth netlist $<
 xcheck-routed: $(BUILD)/eco/eco.odb
@@ -382,7 +440,8 @@ clock-report: $(CLOCK_DEF) $(CLOCK_SLOW_SPEF) $(CLOCK_FAST_SPEF)
 	CORNER=fast SPEF=$(CLOCK_FAST_SPEF) SDC=$(SDC) STAGE_IN=$(CLOCK_DEF) STAGE_OUT=$(CHECKS)/clock $(PNR) flow/clock_report.tcl > $(CHECKS)/clock_fast.log 2>&1 || { tail -5 $(CHECKS)/clock_fast.log; exit 1; }
 	@grep -h '^clock target' $(CHECKS)/clock_slow.log $(CHECKS)/clock_fast.log
 	python3 scripts/clock_verdict.py --pending signoff/pending slow=$(CHECKS)/clock/clock_slow.tsv fast=$(CHECKS)/clock/clock_fast.tsv
-# The verdict must fail on a missed target that has no pending row.
+# The verdict must fail on a missed target that has no pending row, and on release 2.2's tree, which is worse than
+# release 2.0's, with only the tree's own targets pending.
 .PHONY: clock-verdict-test
 clock-verdict-test:
 	mkdir -p $(CHECKS)/clock_verdict_test
@@ -391,6 +450,9 @@ clock-verdict-test:
 	python3 scripts/clock_verdict.py --pending $(CHECKS)/clock_verdict_test/pending slow=$(CHECKS)/clock_verdict_test/slow.tsv
 	printf 'other_row  missed\n' > $(CHECKS)/clock_verdict_test/pending
 	! python3 scripts/clock_verdict.py --pending $(CHECKS)/clock_verdict_test/pending slow=$(CHECKS)/clock_verdict_test/slow.tsv
+	printf 'figure\tvalue\tbound\tverdict\ninsertion_ns\t4.947\t3.500\tFAIL\nskew_ns\t1.022\t0.200\tFAIL\nsram_offset_ns\t0.156\t0.200\tPASS\nsink_slew_ns\t0.223\t0.250\tPASS\n' > $(CHECKS)/clock_verdict_test/worse.tsv
+	printf 'clock_report_insertion_ss  missed\nclock_report_skew_ss  missed\n' > $(CHECKS)/clock_verdict_test/pending
+	! python3 scripts/clock_verdict.py --pending $(CHECKS)/clock_verdict_test/pending slow=$(CHECKS)/clock_verdict_test/worse.tsv
 # Clock arrivals on the global routes, for judging a tree before detailed routing.
 .PHONY: clock-report-groute
 clock-report-groute: $(BUILD)/route/global.odb
@@ -411,7 +473,7 @@ ACTIVITY_NETLIST ?= $(BUILD)/synth/synth.v
 activity: $(ACTIVITY_NETLIST)
 	$(ACTIVITY) $(ACTIVITY_NETLIST) $(CHECKS)/activity
 # The model's own tests, which also hold the committed cases to the generator, and the RS unit bench.
-.PHONY: model-test unit-rs unit-block-control unit-ring
+.PHONY: model-test unit-rs unit-block-control
 # The block control unit bench resets the unit in the cycle of each start pulse, which the top-level bench never does,
 # and must catch the lost reset of pass_start that the control mutant draw of the patched RTL holds.
 unit-block-control:
@@ -420,8 +482,6 @@ model-test:
 	python3 -m model.test_model
 unit-rs:
 	python3 tests/unit/rs/run.py
-unit-ring:
-	python3 tests/unit/ring/run.py
 # Every bench run on the RTL with the core clock at the 90 MHz grade's period, whose crossings and waits differ from 80 MHz.
 .PHONY: bench-90
 bench-90:
@@ -430,67 +490,78 @@ bench-90:
 # cycle by cycle. Each side runs its own bench, so a commit whose locked bench differs from this one's cannot be the
 # other side.
 PORT_TRACE_BEFORE ?= .
-PORT_TRACE_AFTER ?= $(FIX_SOURCE)
+PORT_TRACE_AFTER ?= $(RING_SOURCE)
 .PHONY: port-trace
-port-trace: $(FIX_DESIGN)
+port-trace: $(RING_DESIGN)
 	$(PORT_TRACE) $(PORT_TRACE_BEFORE) $(PORT_TRACE_AFTER) $(CHECKS)/port_trace
-checks: bench-90 spare-inventory-check scan-shift xcheck-rtl xcheck-short-ring xcheck-netlist xcheck-routed clock-report clock-picture pin-picture activity model-test unit-rs unit-block-control unit-ring
+checks: bench-90 spare-inventory-check scan-shift xcheck-rtl xcheck-netlist xcheck-routed clock-report clock-picture pin-picture activity model-test unit-rs unit-block-control
 
-# PROJECT CHECKS OF THE ECO
+# PROJECT CHECKS OF THE ECO LAYOUT
 # The test-mode bench: known SRAM contents, ten chain lengths of random shift and the exit from test mode in the stated
-# order, on the ECO layout. It must fail on the base layout, and on the ECO layout left with rst_n high, where the scanned
-# state writes the SRAMs at the first functional edges. The wrappers' own bench and its mutants, the port trace against
-# release 2.0, and scan shift, reset X checks, clock report and pin check of the ECO as for the base.
-HOLD_CHECKS := $(FIX)/checks
-.PHONY: sram-hold sram-hold-fails hold-unit hold-mutants hold-fanin-netlist hold-fanin spare-picture hold-checks
-# The layout with every spare cluster marked, and those whose spares the ECO uses
-spare-picture: $(FIX_LAYOUT)/eco.odb
-	mkdir -p $(HOLD_CHECKS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FIX_LAYOUT)/eco.def PICTURE_PNG=$(HOLD_CHECKS)/spares.png openroad -no_splash -exit flow/spare_picture.tcl > $(HOLD_CHECKS)/spare_picture.log 2>&1 || { tail -5 $(HOLD_CHECKS)/spare_picture.log; exit 1; }
-	@grep -h '^spare picture:' $(HOLD_CHECKS)/spare_picture.log
-sram-hold: $(FIX_LAYOUT)/eco.odb
-	$(SRAM_HOLD) $(FIX_LAYOUT)/eco.odb $(BUILD)/place/chains.tsv $(HOLD_CHECKS)/sram_hold ordered
-sram-hold-fails: $(BUILD)/eco/eco.odb $(FIX_LAYOUT)/eco.odb
-	{ $(SRAM_HOLD) $(BUILD)/eco/eco.odb $(BUILD)/place/chains.tsv $(HOLD_CHECKS)/sram_hold_base ordered; test $$? -eq 1; } \
-	  && grep -q 'sram hold: FAIL$$' $(HOLD_CHECKS)/sram_hold_base/sram_hold.log
-	{ $(SRAM_HOLD) $(FIX_LAYOUT)/eco.odb $(BUILD)/place/chains.tsv $(HOLD_CHECKS)/sram_hold_reset_high reset_high; test $$? -eq 1; } \
-	  && grep -q 'sram hold: FAIL$$' $(HOLD_CHECKS)/sram_hold_reset_high/sram_hold.log
+# order, on the layout for the chip. It must fail on the base layout, and on the ECO layout left with rst_n high, where
+# the scanned state writes the SRAMs at the first functional edges. The wrappers' own bench and its mutants, the ring's
+# unit bench and its short power-up reset on the patched sources, the port trace against this checkout's sources, and
+# scan shift, reset X checks, clock report and pin check of the ECO layout as for the base.
+ECO_CHECKS := $(RING)/checks
+.PHONY: sram-hold sram-hold-fails hold-unit hold-mutants hold-fanin-netlist hold-fanin spare-picture ring-unit ring-short-reset eco-checks
+# The layout with every spare cluster marked, and those whose spares the ECOs use
+spare-picture: $(RING_LAYOUT)/eco.odb
+	mkdir -p $(ECO_CHECKS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RING_LAYOUT)/eco.def PICTURE_PNG=$(ECO_CHECKS)/spares.png openroad -no_splash -exit flow/spare_picture.tcl > $(ECO_CHECKS)/spare_picture.log 2>&1 || { tail -5 $(ECO_CHECKS)/spare_picture.log; exit 1; }
+	@grep -h '^spare picture:' $(ECO_CHECKS)/spare_picture.log
+sram-hold: $(RING_LAYOUT)/eco.odb
+	$(SRAM_HOLD) $(RING_LAYOUT)/eco.odb $(BUILD)/place/chains.tsv $(ECO_CHECKS)/sram_hold ordered
+sram-hold-fails: $(BUILD)/eco/eco.odb $(RING_LAYOUT)/eco.odb
+	{ $(SRAM_HOLD) $(BUILD)/eco/eco.odb $(BUILD)/place/chains.tsv $(ECO_CHECKS)/sram_hold_base ordered; test $$? -eq 1; } \
+	  && grep -q 'sram hold: FAIL$$' $(ECO_CHECKS)/sram_hold_base/sram_hold.log
+	{ $(SRAM_HOLD) $(RING_LAYOUT)/eco.odb $(BUILD)/place/chains.tsv $(ECO_CHECKS)/sram_hold_reset_high reset_high; test $$? -eq 1; } \
+	  && grep -q 'sram hold: FAIL$$' $(ECO_CHECKS)/sram_hold_reset_high/sram_hold.log
 # The equivalence checks hold scan_en at 0, so the wiring of the hold is checked apart: scan_en must reach every SRAM select
 # pin and port gate enable of the patched netlist and of the ECO layout, and must be seen to miss all 36 in the base's netlist.
 define hold_fanin
-	mkdir -p $(HOLD_CHECKS)/fanin
-	SDC=$(FLOW_SDC) STAGE_IN=$(1) $(PNR) flow/hold_fanin.tcl > $(HOLD_CHECKS)/fanin/$(2).log 2>&1 || { tail -5 $(HOLD_CHECKS)/fanin/$(2).log; exit 1; }
-	grep -h '^hold fanin: PASS' $(HOLD_CHECKS)/fanin/$(2).log
+	mkdir -p $(ECO_CHECKS)/fanin
+	SDC=$(FLOW_SDC) STAGE_IN=$(1) $(PNR) flow/hold_fanin.tcl > $(ECO_CHECKS)/fanin/$(2).log 2>&1 || { tail -5 $(ECO_CHECKS)/fanin/$(2).log; exit 1; }
+	grep -h '^hold fanin: PASS' $(ECO_CHECKS)/fanin/$(2).log
 endef
-hold-fanin-netlist: $(FIX)/synth/synth.v $(BUILD)/synth/synth.v
-	$(call hold_fanin,$(FIX)/synth/synth.v,synth)
-	{ SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/synth/synth.v $(PNR) flow/hold_fanin.tcl > $(HOLD_CHECKS)/fanin/base.log 2>&1; test $$? -ne 0; } \
-	  && grep -q 'hold fanin: FAIL, 36 of 36 pins' $(HOLD_CHECKS)/fanin/base.log
-hold-fanin: hold-fanin-netlist $(FIX_LAYOUT)/eco.odb
-	$(call hold_fanin,$(FIX_LAYOUT)/eco.odb,layout)
-hold-unit: $(FIX_DESIGN)
-	python3 tests/unit/memory/run.py --source $(FIX_SOURCE) --work $(HOLD_CHECKS)/unit_memory
-hold-mutants: $(FIX_DESIGN)
-	python3 eco/hold_mutants.py --source $(FIX_SOURCE) --work $(HOLD_CHECKS)/mutants
-hold-checks: port-trace hold-fanin spare-picture sram-hold sram-hold-fails hold-unit hold-mutants $(FIX)/synth/synth.v $(FIX_LAYOUT)/eco.max.spef $(FIX_LAYOUT)/eco.min.spef
-	$(SCAN_SHIFT) $(FIX_LAYOUT)/eco.odb $(BUILD)/place/chains.tsv $(HOLD_CHECKS)/scan
-	$(XCHECK) $(HOLD_CHECKS)/xcheck_rtl rtl $(FIX_RTL)
-	$(XCHECK) $(HOLD_CHECKS)/xcheck_synth netlist $(FIX)/synth/synth.v
-	$(XCHECK) $(HOLD_CHECKS)/xcheck_routed netlist $(FIX_LAYOUT)/eco.odb
-	$(MAKE) clock-report CHECKS=$(HOLD_CHECKS) CLOCK_DEF=$(FIX_LAYOUT)/eco.def CLOCK_SLOW_SPEF=$(FIX_LAYOUT)/eco.max.spef CLOCK_FAST_SPEF=$(FIX_LAYOUT)/eco.min.spef
+hold-fanin-netlist: $(RING)/synth/synth.v $(BUILD)/synth/synth.v
+	$(call hold_fanin,$(RING)/synth/synth.v,synth)
+	{ SDC=$(FLOW_SDC) STAGE_IN=$(BUILD)/synth/synth.v $(PNR) flow/hold_fanin.tcl > $(ECO_CHECKS)/fanin/base.log 2>&1; test $$? -ne 0; } \
+	  && grep -q 'hold fanin: FAIL, 36 of 36 pins' $(ECO_CHECKS)/fanin/base.log
+hold-fanin: hold-fanin-netlist $(RING_LAYOUT)/eco.odb
+	$(call hold_fanin,$(RING_LAYOUT)/eco.odb,layout)
+hold-unit: $(RING_DESIGN)
+	python3 tests/unit/memory/run.py --source $(RING_SOURCE) --work $(ECO_CHECKS)/unit_memory
+hold-mutants: $(RING_DESIGN)
+	python3 eco/hold_mutants.py --source $(RING_SOURCE) --work $(ECO_CHECKS)/mutants
+# The ring unit bench on the mended ring, and on this checkout's ring, where it must fail.
+ring-unit: $(RING_DESIGN)
+	mkdir -p $(ECO_CHECKS)
+	python3 tests/unit/ring/run.py --source $(RING_SOURCE) --work $(ECO_CHECKS)/unit_ring
+	{ python3 tests/unit/ring/run.py --source . --work $(ECO_CHECKS)/unit_ring_base > $(ECO_CHECKS)/unit_ring_base.log 2>&1; test $$? -eq 1; } \
+	  && grep -q '^ring bench .*: [0-9]* checks, [1-9][0-9]* errors' $(ECO_CHECKS)/unit_ring_base.log
+# One ring_clk edge short of the power-up minimum, ring_out must show the pass-through register's unknown power-up bit.
+ring-short-reset: $(RING_DESIGN)
+	{ XCHECK_PLUSARGS=+ring_reset_edges=39 $(XCHECK) $(ECO_CHECKS)/xcheck_short_ring rtl $(RING_RTL); test $$? -eq 1; } \
+	  && grep '^xcheck: ring_out unknown' $(ECO_CHECKS)/xcheck_short_ring/xcheck.log
+eco-checks: port-trace hold-fanin spare-picture sram-hold sram-hold-fails hold-unit hold-mutants ring-unit ring-short-reset $(RING)/synth/synth.v $(RING_LAYOUT)/eco.max.spef $(RING_LAYOUT)/eco.min.spef
+	$(SCAN_SHIFT) $(RING_LAYOUT)/eco.odb $(BUILD)/place/chains.tsv $(ECO_CHECKS)/scan
+	$(XCHECK) $(ECO_CHECKS)/xcheck_rtl rtl $(RING_RTL)
+	$(XCHECK) $(ECO_CHECKS)/xcheck_synth netlist $(RING)/synth/synth.v
+	$(XCHECK) $(ECO_CHECKS)/xcheck_routed netlist $(RING_LAYOUT)/eco.odb
+	$(MAKE) clock-report CHECKS=$(ECO_CHECKS) CLOCK_DEF=$(RING_LAYOUT)/eco.def CLOCK_SLOW_SPEF=$(RING_LAYOUT)/eco.max.spef CLOCK_FAST_SPEF=$(RING_LAYOUT)/eco.min.spef
 	$(MAKE) pin-check
 
 # SIGN-OFF
-# The base is built from a clean build to GDS, then the ECO on it, and each layout is judged in one whole sign-off run at
-# each grade, with its log in the build folder: the 90 MHz runs of both layouts, then the 80 MHz runs. The two runs of a
-# grade go side by side only where memory allows: two side by side were killed for memory on a machine with 47 GB (run
-# record 24), so a pair runs side by side only when the machine has SIGNOFF_SIDE_BY_SIDE_GB available, and one after
-# the other otherwise. The IHP reference is synthesized only: its bench and gate-level runs, its constraints on the
-# synthesized netlist, and the timing of its netlist with ideal and placed wires. The project's own checks of both
-# layouts follow.
+# The base is built from a clean build to GDS, then the SRAM test hold's ECO on it and the register ring mend on that,
+# and each of the three layouts is judged in one whole sign-off run at each grade, with its log in the build folder: the
+# 90 MHz runs, then the 80 MHz runs. The runs of a grade go side by side only where memory allows: two side by side were
+# killed for memory on a machine with 47 GB (run record 24), so they run side by side only when the machine has
+# SIGNOFF_SIDE_BY_SIDE_GB available, and one after the other otherwise. The IHP reference is synthesized only: its bench
+# and gate-level runs, its constraints on the synthesized netlist, and the timing of its netlist with ideal and placed
+# wires. The project's own checks of the base and of the layout for the chip follow.
 # SIGNOFF_FLAGS passes --release or --record to the block's runs.
-SIGNOFF_90 ?= signoff/iliamna_fec_90.toml signoff/iliamna_fec_90_eco.toml
-SIGNOFF_80 ?= signoff/iliamna_fec.toml signoff/iliamna_fec_eco.toml
+SIGNOFF_90 ?= signoff/iliamna_fec_90.toml signoff/iliamna_fec_90_eco.toml signoff/iliamna_fec_90_ring.toml
+SIGNOFF_80 ?= signoff/iliamna_fec.toml signoff/iliamna_fec_eco.toml signoff/iliamna_fec_ring.toml
 SIGNOFF_SIDE_BY_SIDE_GB ?= 64
 SIGNOFF_SIDE_BY_SIDE ?= $(shell awk '/^MemAvailable:/ { print ($$2 >= $(SIGNOFF_SIDE_BY_SIDE_GB) * 1048576) ? 1 : 0 }' /proc/meminfo)
 define signoff_pair
@@ -506,7 +577,7 @@ define signoff_pair
 	for config in $(1); do tail -n 1 $(BUILD)/signoff_$$(basename $$config .toml).log; done; \
 	test $$failed -eq 0
 endef
-signoff: gds hold-gds ihp-synth
+signoff: gds hold-gds ring-gds ihp-synth
 	$(call signoff_pair,$(SIGNOFF_90))
 	$(call signoff_pair,$(SIGNOFF_80))
 	signoff run signoff/iliamna_fec_ihp.toml --only design,bench,gatesim,size --out build/signoff/iliamna_fec_ihp
@@ -514,7 +585,7 @@ signoff: gds hold-gds ihp-synth
 	$(MAKE) ihp-timing
 	$(MAKE) checks
 	$(MAKE) handoff
-	$(MAKE) hold-checks
+	$(MAKE) eco-checks
 
 tools-present:
 	@for command in $(REQUIRED_COMMANDS); do command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; done
@@ -528,19 +599,19 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/spares $(BUILD)/final $(BUILD)/eco
 
 # HAND-OFF
-# Views for chip integration from the ECO layout of release 2.1 and the IHP netlist of the same sources. This section never rebuilds its inputs, and stops when one is missing.
+# Views for chip integration from the ECO layout of release 2.3 and the IHP netlist of the same sources. This section never rebuilds its inputs, and stops when one is missing.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_DB := $(FIX_LAYOUT)/eco.odb
-HANDOFF_DEF := $(FIX_LAYOUT)/eco.def
-HANDOFF_GDS := $(FIX_LAYOUT)/eco.gds
+HANDOFF_DB := $(RING_LAYOUT)/eco.odb
+HANDOFF_DEF := $(RING_LAYOUT)/eco.def
+HANDOFF_GDS := $(RING_LAYOUT)/eco.gds
 IHP_NETLIST := $(BUILD)/ihp/synth/synth.v
 SLOW_CORNER := ss_100C_1v60
 FAST_CORNER := ff_n40C_1v95
 CORNER_LIB_$(SLOW_CORNER) := $(SLOW_LIB)
 CORNER_LIB_$(FAST_CORNER) := $(FAST_LIB)
-HANDOFF_SPEF_$(SLOW_CORNER) := $(FIX_LAYOUT)/eco.max.spef
-HANDOFF_SPEF_$(FAST_CORNER) := $(FIX_LAYOUT)/eco.min.spef
+HANDOFF_SPEF_$(SLOW_CORNER) := $(RING_LAYOUT)/eco.max.spef
+HANDOFF_SPEF_$(FAST_CORNER) := $(RING_LAYOUT)/eco.min.spef
 HANDOFF_INPUTS := $(HANDOFF_DB) $(HANDOFF_GDS) $(IHP_NETLIST) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(HANDOFF_SPEF_$(SLOW_CORNER)) $(HANDOFF_SPEF_$(FAST_CORNER))
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .pg.v .func.sdc .shift.sdc .capture.sdc _90.func.sdc _90.shift.sdc _90.capture.sdc \
   .$(SLOW_CORNER).spef .$(FAST_CORNER).spef .$(SLOW_CORNER).lib .$(FAST_CORNER).lib) \
@@ -548,8 +619,8 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .pg.v .func.sdc .shi
 HANDOFF_RUN = STAGE_IN=$(HANDOFF_DB) STAGE_OUT=$(HANDOFF) $(PNR)
 
 handoff: $(HANDOFF)/SHA256SUMS
-	$(call HANDOFF_CHECK,$(TOP)_90_eco,$(TOP)_90) --handoff $(HANDOFF) > $(HANDOFF_WORK)/check_90.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check_90.log; test $$status -eq 0
-	$(call HANDOFF_CHECK,$(TOP)_eco,$(TOP)) --handoff $(HANDOFF) > $(HANDOFF_WORK)/check.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status
+	$(call HANDOFF_CHECK,$(TOP)_90_ring,$(TOP)_90) --handoff $(HANDOFF) > $(HANDOFF_WORK)/check_90.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check_90.log; test $$status -eq 0
+	$(call HANDOFF_CHECK,$(TOP)_ring,$(TOP)) --handoff $(HANDOFF) > $(HANDOFF_WORK)/check.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^) > $(@F)
 	@cat $@
@@ -615,5 +686,5 @@ handoff-check-damaged: $(HANDOFF)/SHA256SUMS
 	  $(HANDOFF)/$(TOP).lef > $(HANDOFF_DAMAGED)/$(TOP).lef
 	awk '/^    pin\("byte_valid"\)/ { pin = 1 } pin && /^      timing\(\) \{/ && ++arcs == 2 { skip = 1 } !skip { print } skip && /^      \}$$/ { skip = 0; pin = 0 }' \
 	  $(HANDOFF)/$(TOP).$(SLOW_CORNER).lib > $(HANDOFF_DAMAGED)/$(TOP).$(SLOW_CORNER).lib
-	{ $(call HANDOFF_CHECK,$(TOP)_eco,$(TOP)) --handoff $(HANDOFF_DAMAGED) --lef $(HANDOFF_DAMAGED)/$(TOP).lef > $(HANDOFF_DAMAGED)/check.log 2>&1; test $$? -eq 1; } \
+	{ $(call HANDOFF_CHECK,$(TOP)_ring,$(TOP)) --handoff $(HANDOFF_DAMAGED) --lef $(HANDOFF_DAMAGED)/$(TOP).lef > $(HANDOFF_DAMAGED)/check.log 2>&1; test $$? -eq 1; } \
 	  && grep 'FAIL lef pin ring_in' $(HANDOFF_DAMAGED)/check.log && grep 'FAIL liberty $(SLOW_CORNER) byte_valid: 0 late' $(HANDOFF_DAMAGED)/check.log

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CLUSTERS
-# Each cluster is marked at the mean place of its cells, and a cluster with a spare in use by the ECO in another colour.
+# Each cluster is marked at the mean place of its cells, and a cluster with a spare in use by an ECO in another colour.
 set clusters [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_[a-z0-9]+_p[01])_[0-9]+_} [$inst getName] -> cluster] && ![regexp {^(spare_g[0-9]+_[0-9]+)_[0-9]+_} [$inst getName] -> cluster]} {
@@ -28,7 +28,7 @@ if {![dict size $clusters]} {
 }
 set eco_nets {}
 foreach net [$block getNets] {
-  if {[regexp {^eco_.*_p[01]_select(_n)?$} [$net getName]]} {
+  if {[regexp {^eco_(.*_p[01]_select(_n)?|ring_.*)$} [$net getName]]} {
     lappend eco_nets [$net getName]
   }
 }

@@ -7,27 +7,26 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
-BUILD = ROOT / "build" / "unit_eq" / "ring"
 CELLS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
-SOURCES = [
-    Path(__file__).resolve().parent / "ring_tb.sv",
-    ROOT / "rtl/register_ring.sv",
-    ROOT / "rtl/ring_core_bridge.sv",
-    ROOT / "rtl/sky130/synchronizer.sv",
-    ROOT / "rtl/sky130/reset_synchronizer.sv",
-]
+RTL = ["rtl/register_ring.sv", "rtl/ring_core_bridge.sv", "rtl/sky130/synchronizer.sv", "rtl/sky130/reset_synchronizer.sv"]
+BUILD = ROOT / "build" / "unit_eq" / "ring"
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser()
     parser.add_argument("--corrupt", action="store_true", help="expect a wrong ID value to see the bench fail")
+    parser.add_argument("--source", default=str(ROOT), help="root of the sources under test")
+    parser.add_argument("--work", default=str(BUILD), help="folder for the build and logs")
     args = parser.parse_args()
+    BUILD = Path(args.work).resolve()
+    sources = [Path(__file__).resolve().parent / "ring_tb.sv"] + [Path(args.source) / path for path in RTL]
 
     BUILD.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4",
                "-DFUNCTIONAL", "-DUNIT_DELAY=", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "ring_tb", "--Mdir", str(BUILD / "obj"), "-o", "ring_tb"]
-    command += [str(s) for s in SOURCES]
+    command += [str(s) for s in sources]
     command += ["-v", str(CELLS / "primitives.v"), "-v", str(CELLS / "sky130_fd_sc_hd.v")]
     result = subprocess.run(command, capture_output=True, text=True)
     (BUILD / "build.log").write_text(result.stdout + result.stderr)
