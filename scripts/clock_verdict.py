@@ -3,9 +3,9 @@
 import argparse
 import sys
 
-# RELEASE 1.2 TREE
-# Release 2.0's tree must also be no worse than release 1.2's (specification, section "Clock tree").
-RELEASE_1_2 = {("slow", "insertion_ns"): 4.72, ("slow", "skew_ns"): 0.46, ("fast", "skew_ns"): 0.17}
+# RELEASE 2.0 TREE
+# A later tree must also be no worse than release 2.0's, which release 2.1 kept (specification, section "Clock tree").
+RELEASE_2_0 = {("slow", "insertion_ns"): 4.342, ("slow", "skew_ns"): 0.413, ("fast", "skew_ns"): 0.164}
 CORNER_KEYS = {"slow": "ss", "fast": "ff"}
 
 
@@ -52,10 +52,10 @@ def main():
             if verdict == "FAIL":
                 misses.append((f"clock_report_{name}_{CORNER_KEYS[corner]}", f"clock_report_{name}",
                                f"{corner} {name} {value} ns over {bound} ns"))
-        for (release_corner, figure), bound in RELEASE_1_2.items():
+        for (release_corner, figure), bound in RELEASE_2_0.items():
             if release_corner == corner and float(rows[figure][0]) > bound:
-                misses.append(("clock_report_release_1_2", "clock_report_release_1_2",
-                               f"{corner} {figure[:-3]} {rows[figure][0]} ns over release 1.2's {bound} ns"))
+                misses.append(("clock_report_release_2_0", "clock_report_release_2_0",
+                               f"{corner} {figure[:-3]} {rows[figure][0]} ns over release 2.0's {bound} ns"))
     failed = False
     for key, short_key, text in misses:
         if key in pending or short_key in pending:
