@@ -508,7 +508,7 @@ The removal has a cost that the workload does not show. Of the three units' flop
 
 On the release 2.0 layout the tree misses its own targets (3.5 ns, 0.20 ns and 0.10 ns) but is no worse than release 1.2's (4.72, 0.46 and 0.17 ns), and the SRAM pins lie within 0.14 ns of the registers' mean. The figures of every trial are in run record 19.
 
-Release 2.2 is laid out again by the same flow, because the register ring's RTL changed, and its tree misses release 1.2's as well: 4.95 ns of insertion and 1.02 / 0.36 ns of skew at ss / ff. On its placement the clusters of two of the re-estimator gate's copies straddle EQ's north-west corner, and one of their leaf nets, under the trunk rule, is routed 2,030 um round EQ through the channel between EQ and FS3, as in release 1.3, so the 49 registers behind the two copies arrive 0.48 to 0.73 ns after the mean. Splitting each copy's cluster wherever its loads lie on two sides of a macro removes the detour (0.41 / 0.17 ns of skew, 4.47 ns of insertion and +1.04 ns of setup at 90 MHz), but on that base the SRAM test hold's metal-only change no longer fits within its spares and its bound on rerouted nets, so release 2.2 keeps the flow's tree (run record 25). Detailed routing also left two SRAM clock pins more than 0.15 ns before the registers' mean, and the ECO round on the routed layout puts a clkbuf_2 in front of each such pin, so the SRAM pins lie within 0.14 ns of the mean on the base and 0.16 ns on the ECO layout.
+A later release's tree must be no worse than release 2.0's: 4.342 ns of insertion and 0.413 ns of skew at ss, and 0.164 ns of skew at ff, on the project's clock report, which fails on a tree past these figures unless signoff/pending lists the miss. Releases 2.1 and 2.3 keep release 2.0's tree, its cells and its clock wires, because both are metal-only changes on release 2.0's layout with the clock nets held. On the release 2.3 layout the register ring mend's wires run beside two trunk nets that pass over the ring's registers and add 1.2 and 1.1 fF to them, so the latest sink arrives 4.4 ps later (4.347 ns, skew 0.414 / 0.165 ns at ss / ff), which signoff/pending lists as a miss of the rule. The SRAM pins lie within 0.15 ns of the registers' mean at ss (section "Register ring mend", run record 26).
 
 The layout figures of each class on the 2.0 layouts are in run record 19, with the clock trials.
 
@@ -540,7 +540,7 @@ The 90 MHz goal is the estimate with 2.5% kept for the new placement and repair,
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 2.1 the base layers carry clusters of spare cells, so that a later fix can be made by changing metal and via masks alone. The spares are placed by ``flow/spares.tcl`` in free sites of the routed layout, before the fill, as fixed cells under dont_touch with every input tied. No other cell moves, so the placement, the clock tree and the timing of release 2.0 stay. Release 2.1 uses them once, for the SRAM test hold below (design review G12), as a metal-only ECO on the base.
+From release 2.1 the base layers carry clusters of spare cells, so that a later fix can be made by changing metal and via masks alone. The spares are placed by ``flow/spares.tcl`` in free sites of the routed layout, before the fill, as fixed cells under dont_touch with every input tied. No other cell moves, so the placement, the clock tree and the timing of release 2.0 stay. Release 2.1 uses them for the SRAM test hold below (design review G12), as a metal-only ECO on the base, and release 2.3 for the register ring mend, as a second metal-only ECO on release 2.1's layout.
 
 Expected changes
 ~~~~~~~~~~~~~~~~
@@ -602,9 +602,7 @@ The antenna rule is met without new diodes. The reach keeps ECO wires short, the
 Cost
 ~~~~
 
-On the release 2.1 base, which is release 2.0's layout, the stage places 56 clusters (18 port and 38 grid clusters) of 1,008 cells and 7,707 um2, which is 1.64% of the 469,157 um2 of standard cells in release 2.0. The farthest register lies 272 um from a cluster centre, and every port cluster has a cell within 49 um of its csb pin (the port 0 pins of FS0 and FS2 face the die edge, so their clusters stand below the macro, 45 and 49 um away; the others lie within 22 um). No cell moves, so the tree and the placement stay, and only the tie nets are routed; wires of neighbouring nets may be moved to make room for them. The spares do not switch. Their leakage is 60 pW a cluster by the typical Liberty, 3.4 nW in all, and the tie nets add no load to any switching net. The base is signed off under both grades' configurations against every release 2.0 target.
-
-On the release 2.2 layout it places 57 clusters (18 port and 39 grid clusters) of 1,026 cells and 7,845 um2, 1.33% of the 588,748 um2 of the other standard cells (fill, taps and decap aside). The farthest register lies 256.3 um from a cluster centre, and the FS0 and FS2 port 0 clusters stand 48 and 46 um from their csb pins, the others within 22 um.
+On release 2.0's layout, the base of releases 2.1 and 2.3, the stage places 56 clusters (18 port and 38 grid clusters) of 1,008 cells and 7,707 um2, which is 1.64% of the 469,157 um2 of standard cells in release 2.0. The farthest register lies 272 um from a cluster centre, and every port cluster has a cell within 49 um of its csb pin (the port 0 pins of FS0 and FS2 face the die edge, so their clusters stand below the macro, 45 and 49 um away; the others lie within 22 um). No cell moves, so the tree and the placement stay, and only the tie nets are routed; wires of neighbouring nets may be moved to make room for them. The spares do not switch. Their leakage is 60 pW a cluster by the typical Liberty, 3.4 nW in all, and the tie nets add no load to any switching net. The base is signed off under both grades' configurations against every release 2.0 target.
 
 SRAM test hold
 ~~~~~~~~~~~~~~
@@ -625,8 +623,22 @@ We decided the port 1 hold and the gate hold from the release 2.0 reports. Port 
 
 Capture stays as it was. At a capture edge a scanned select can still write its SRAM, so patterns must treat SRAM contents as unknown after any capture. Scanning the select registers low protects the contents for a single capture pulse only, since a second pulse takes the selects from the functional next state.
 
-The scan_en paths to the 36 pins are timed in no mode, because every mode holds scan_en by case analysis. ``scan_en`` and ``test_mode`` must therefore change only while ``clk`` and ``ring_clk`` are stopped low, for at least 10 ns before the next rising edge, which covers the clock tree's insertion at ss (4.95 ns). Entering test mode, ``test_mode`` rises and then ``scan_en``, both with the clocks stopped.
+The scan_en paths to the 36 pins are timed in no mode, because every mode holds scan_en by case analysis. ``scan_en`` and ``test_mode`` must therefore change only while ``clk`` and ``ring_clk`` are stopped low, for at least 10 ns before the next rising edge, which covers the clock tree's insertion at ss (4.35 ns). Entering test mode, ``test_mode`` rises and then ``scan_en``, both with the clocks stopped.
 
 Leaving test mode needs an order, which the interface note gives in its section "Test modes". With ``test_mode`` at 1 the reset pins reach the clears directly, and the reset synchronizers' flops are in the chains and take their reset pin as data only while ``scan_en`` is 0. If ``scan_en`` and ``test_mode`` fall while ``rst_n`` is high, the scanned state runs and can write the SRAMs at the first functional edge. Both resets therefore fall while ``scan_en`` is still 1, which clears the block through the bypass. The edges that follow with ``scan_en`` at 0 and ``test_mode`` at 1 clear the reset synchronizers, and the 40 ``ring_clk`` edges among them, with ``ring_in`` at 0, also empty the ring's pass-through register, which has no reset and holds scan data after shift.
 
 From the first edge after ``scan_en`` falls, the port registers are in reset, so ``sample_ready``, ``descriptor_ready``, ``byte_valid`` and ``status_valid`` are 0 until the release, and the ring comes out with CONTROL at its reset value and every counter at 0.
+
+Register ring mend
+~~~~~~~~~~~~~~~~~~
+
+Release 2.3 mends the register ring's frame tracking across a ring reset (section "Register ring" of the unit specification, and the interface note's section "Register ring"). The 39-bit body count that skips a frame's body after its start bit now loads on every start bit at the last stage, whether the node is in reset or not, has no reset, and clears whenever stages 39 to 1 all hold 0, which settles it during the power-up reset. Release 2.1's count loaded only on a frame that the node could take and was cleared by the logic reset, so a frame that crossed the rise of ``ring_rst_n`` lost its skip.
+
+The change is carried as a patch, eco/ring.patch, on the checkout's RTL, whose ring is release 2.1's, the RTL of the layout that the change starts from. ``make ring-source`` applies it after the SRAM test hold's patch to a copy of the sources, which is synthesized with the base's settings as the reference of the equivalence checks, and ``flow/ring_eco.tcl`` makes the change on release 2.1's ECO database with spare cells alone:
+
+1. In the count's next-state cone, the one input that took the frame start, the AND of the last stage, the settle flag and the open port, takes the last stage alone, which leaves the count loading on a start bit at the last stage with the count at 0.
+2. The reset pins of the six count registers move from the logic reset to the high output of a cluster's tie cell.
+3. The OR of stages 39 to 1 is built from spares. Each stage goes to a cluster within 460 um, nearest first, and a cluster takes one stage fewer than it has free two-input gates; its gates join them, and the signals left are joined by the spare with the least wire to each pair, with a spare buffer where a pair has no gate in reach. Each stage's Q drives its next stage with a 1x flop, and a spare's output drives one input, so the reach keeps both within their slew and load limits.
+4. Each count register's D pin takes the AND of its old next state and that OR, from spares next to the count.
+
+Stages 8 to 39 of the ring stand in a strip 55 um wide and 170 um tall, 56 um from one cluster and 264 to 410 um from the next four, and stages 1 to 7 lie 500 to 800 um north of them, so the change takes 51 spares from six clusters (13, 10, 10, 8, 7 and 3 of them): 10 NORs, 9 ORs, 6 NANDs, 6 mux2, 5 ANDs, 4 AND-OR-inverts and 4 OR-AND-inverts used as NANDs or NORs, 4 XORs and 2 inverters used as inverters, and a buffer. The script changes the pins of 110 nets, adds, moves, resizes and removes no cell, and leaves the fill in place. The router holds the clock nets fixed, so the tree keeps release 2.1's wires; the new wires beside two of its trunk nets still put the latest sink 4.4 ps later (section "Clock tree"). The frozen check holds the change to release 2.1's ECO layout, whose cells, placement, clock tree, pins, outline, via4 and met5 stay, and each grade's sign-off configuration of the ECO (``signoff/iliamna_fec_90_ring.toml``, ``signoff/iliamna_fec_ring.toml``) proves it equivalent to the patched copy.

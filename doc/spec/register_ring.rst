@@ -6,7 +6,7 @@ Register ring
 Frames
 ~~~~~~
 
-The node delays the loop by a 40-bit shift register whose last stage drives ``ring_out``. Frame bit b sits in stage b when the start bit reaches stage 39, so the node reads the fields in place. On the next edge it shifts the frame on with ack set, and on a read with the register in the data field. After a start bit the node skips the 39 bits that follow, so only a 1 after them is the next start bit. Neither the shift register nor the skip count has a reset, because frames keep passing while the node is in reset. The count therefore follows every frame through a ring reset of any length. It also clears whenever stages 39 to 1 all hold 0, since no start bit can then be skipped, and that settles it during the power-up reset.
+The node delays the loop by a 40-bit shift register whose last stage drives ``ring_out``. Frame bit b sits in stage b when the start bit reaches stage 39, so the node reads the fields in place. On the next edge it shifts the frame on with ack set, and on a read with the register in the data field. After a start bit the node skips the 39 bits that follow, so only a 1 after them is the next start bit. Neither the shift register nor the skip count has a reset, because frames keep passing while the node is in reset. The count therefore follows every frame through a ring reset of any length. It also clears whenever stages 39 to 1 all hold 0, since no start bit can then be skipped, and that settles it during the power-up reset. This is the ring of release 2.3. The checkout's rtl/register_ring.sv holds release 2.1's ring, whose count loaded only on a frame that the node could take and was cleared by the logic reset, because it is the RTL of the layout that release 2.3 changes by metal alone; eco/ring.patch carries the change (specification, "Register ring mend").
 
 The node acts on a frame only after the settle counter has reached 37. Before that a start bit still starts the skip, and its frame passes unchanged. The counter is cleared by the logic reset and counts every edge after it. Because the logic reset ends three edges after ``ring_rst_n`` rises, 37 is reached exactly 40 edges after the rise. A frame whose start bit entered on the first edge after the rise is therefore taken, and a frame whose start bit entered before the rise passes whole and unchanged. In test mode the synchronizer is bypassed, so a frame is taken when its start bit entered on the third edge before ``ring_rst_n`` rises or later. Frames are also passed unchanged while the port reset is asserted.
 
@@ -64,6 +64,6 @@ status_report_word     in   16     that status word
 Verification
 ~~~~~~~~~~~~
 
-``python3 tests/unit/ring/run.py`` builds the unit testbench in Verilator with both reset synchronizers and the PDK's cell models, and runs it. It writes and reads CONTROL over the ring, reads ID and an unlisted address, writes read-only addresses, passes frames of another node and frames with ack set, and checks the core copy after every step. A monitor fails the run if the copy ever changes to a value other than the last two written or the defaults after a core reset. It sends spaced and back-to-back status words and checks every counter. It covers a ring reset after one and after two CONTROL writes (with words sent while the ring is down), a core reset after one and after two writes, a two-cycle core reset while both toggles are 1, a ring reset while the core waits for its fresh copy, a request still open when the ring resets, 300 words lost while the ring is down, and frames that start on the first ``ring_clk`` edge after ``ring_rst_n`` rises. ``--corrupt`` expects a wrong ID, and the bench then fails.
+``python3 tests/unit/ring/run.py --source DIR`` builds the unit testbench, from the sources under DIR (the checkout by default), in Verilator with both reset synchronizers and the PDK's cell models, and runs it. It writes and reads CONTROL over the ring, reads ID and an unlisted address, writes read-only addresses, passes frames of another node and frames with ack set, and checks the core copy after every step. A monitor fails the run if the copy ever changes to a value other than the last two written or the defaults after a core reset. It sends spaced and back-to-back status words and checks every counter. It covers a ring reset after one and after two CONTROL writes (with words sent while the ring is down), a core reset after one and after two writes, a two-cycle core reset while both toggles are 1, a ring reset while the core waits for its fresh copy, a request still open when the ring resets, 300 words lost while the ring is down, and frames that start on the first ``ring_clk`` edge after ``ring_rst_n`` rises. ``--corrupt`` expects a wrong ID, and the bench then fails.
 
-Frames across a ring reset are streamed bit by bit, and every returned bit is compared, idle bits included. A read of node 9 (data 0x8500) that starts 1 to 16 edges before the rise is followed one idle bit later by a read of node 4, which must pass unchanged, or by a read of ID, which must be answered. The same frame with data 0xC501 and only idle bits behind it must leave CONTROL at 0x0049. A ring reset of 1 to 4 edges falls at each of 80 edges of a passing node-9 frame, with a read of ID one idle bit behind it. That read must be answered when its start bit entered on the first edge after the rise or later, and pass unchanged otherwise. The script runs the bench twice, with a stale start bit reaching the last stage 37 and 39 edges after the rise, and both runs must pass.
+Frames across a ring reset are streamed bit by bit, and every returned bit is compared, idle bits included. A read of node 9 (data 0x8500) that starts 1 to 16 edges before the rise is followed one idle bit later by a read of node 4, which must pass unchanged, or by a read of ID, which must be answered. The same frame with data 0xC501 and only idle bits behind it must leave CONTROL at 0x0049. A ring reset of 1 to 4 edges falls at each of 80 edges of a passing node-9 frame, with a read of ID one idle bit behind it. That read must be answered when its start bit entered on the first edge after the rise or later, and pass unchanged otherwise. The script runs the bench twice, with a stale start bit reaching the last stage 37 and 39 edges after the rise, and both runs must pass. ``make ring-unit`` runs it on the patched copy, where it must pass, and on the checkout's sources, where release 2.1's ring must fail it.
