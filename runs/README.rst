@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release records are ``release_1.0.rst``, ``release_1.1.rst``, ``release_1.2.rst``, ``release_1.3.rst``, ``release_2.0.rst``, ``release_2.1.rst`` and ``release_2.2.rst``.
+One row per run that reached a stage worth recording. Slack is in ns at the slow corner (setup) and the fast corner (hold), from the flow's own reports unless the row names sign-off. Overflow is global-route edges over the tracks actually free. DRC is the router's violation count. Area is the die in mm2. Records of the runs that decided something are beside this table, and the release records are ``release_1.0.rst``, ``release_1.1.rst``, ``release_1.2.rst``, ``release_1.3.rst``, ``release_2.0.rst``, ``release_2.1.rst``, ``release_2.2.rst`` and ``release_2.3.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +286,23 @@ One row per run that reached a stage worth recording. Slack is in ns at the slow
      - 0
      - 6.08
      - `25_release_2.2_layout.rst`
+   * - 27
+     - release 2.3: release 2.1 rebuilt, the register ring mend as a metal-only ECO on its ECO layout (51 spares), the ECO script trials; whole run at 90 MHz and figure run at 80 MHz with --record
+     - SIGNOFF PASS at 90 MHz, 30 checks with frozen (137 nets rerouted); figures recorded at 80 MHz
+     - 0.813 at 90 MHz, 2.202 at 80 MHz (sign-off)
+     - 0
+     - 0.133 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `26_release_2.3_ring_eco.rst`
+   * - 28
+     - release 2.3 from a clean checkout of 5eb3c71: the three layouts at both grades with --release, the IHP runs; make checks, make handoff and make eco-checks at b479cbc
+     - SIGNOFF PASS for all six configurations (30, 31, 31, 30, 31 and 31 checks, record 16 of 16 each)
+     - 0.814, 0.813 and 0.813 at 90 MHz, 2.203, 2.202 and 2.202 at 80 MHz (sign-off)
+     - 0
+     - 0.133 (sign-off)
+     - 0
+     - 0
+     - 6.08
+     - `26_release_2.3_ring_eco.rst`
