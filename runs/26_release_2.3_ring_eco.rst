@@ -23,7 +23,7 @@ Stages 8 to 39 stand in a strip 55 um wide and 170 um tall, 56 um from one clust
 Trials
 ------
 
-Each trial ran the ECO script on release 2.1's ECO database, then sign-off's extraction and the project's clock report. Electrical limits were read with the extracted slow corner in a timing session of the project (``report_check_types -max_slew -max_capacitance``), and for the first and the last trial in sign-off's run at 90 MHz.
+Each trial was an edit of flow/ring_eco.tcl, run by hand into a scratch folder on release 2.1's ECO database, followed by sign-off's extraction and the project's clock report; only the kept script is committed. Electrical limits were read with the extracted slow corner in a timing session of the project (``report_check_types -max_slew -max_capacitance``), and for the first and the last trial in sign-off's run at 90 MHz.
 
 ============================================================= ========= ======== ======== ========== ===============================
 Trial                                                         Insertion Skew ss  Skew ff  SRAM pins  Slew and load
