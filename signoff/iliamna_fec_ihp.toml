@@ -1,5 +1,5 @@
 include = "signoff/iliamna_fec_ihp.limits.toml"
-design = "build/hold_eco/iliamna_fec_ihp.json"
+design = "build/ring_eco/iliamna_fec_ihp.json"
 
 [[mode]]
 name = "func"
