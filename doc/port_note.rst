@@ -1,7 +1,7 @@
 Port note
 =========
 
-iliamna-fec first shipped on IHP SG13G2 and is laid out here on sky130_fd_sc_hd. Both kits build the same RTL. Every kit cell stands behind one of five wrapper modules, and each kit has its own copy of them: ``rtl/sky130/`` for the layout and ``rtl/ihp/`` for the IHP reference. The wrappers have the same ports on both kits. ``design.json`` lists the sky130 files and ``designs/iliamna_fec_ihp.json`` the IHP ones, and the two lists differ only in these five files.
+iliamna-fec first shipped on IHP SG13G2 and is laid out here on sky130_fd_sc_hd. Both kits build the same RTL. Every kit cell stands behind one of five wrapper modules, and each kit has its own copy of them: ``rtl/sky130/`` for the layout and ``rtl/ihp/`` for the IHP reference. The wrappers have the same ports on both kits. ``design.json`` lists the sky130 files and ``designs/iliamna_fec_ihp.json`` the IHP ones, and the two lists differ only in these five files. The netlists handed off for both kits are built from a copy of these sources with the two patches of eco/ applied, the SRAM test hold and the register ring mend (specification, "Register ring mend").
 
 ==========================  ===================================  ===================================
 Wrapper                     sky130                               IHP SG13G2

@@ -642,3 +642,5 @@ The change is carried as a patch, eco/ring.patch, on the checkout's RTL, whose r
 4. Each count register's D pin takes the AND of its old next state and that OR, from spares next to the count.
 
 Stages 8 to 39 of the ring stand in a strip 55 um wide and 170 um tall, 56 um from one cluster and 264 to 410 um from the next four, and stages 1 to 7 lie 500 to 800 um north of them, so the change takes 51 spares from six clusters (13, 10, 10, 8, 7 and 3 of them): 10 NORs, 9 ORs, 6 NANDs, 6 mux2, 5 ANDs, 4 AND-OR-inverts and 4 OR-AND-inverts used as NANDs or NORs, 4 XORs and 2 inverters used as inverters, and a buffer. The script changes the pins of 110 nets, adds, moves, resizes and removes no cell, and leaves the fill in place. The router holds the clock nets fixed, so the tree keeps release 2.1's wires; the new wires beside two of its trunk nets still put the latest sink 4.4 ps later (section "Clock tree"). The frozen check holds the change to release 2.1's ECO layout, whose cells, placement, clock tree, pins, outline, via4 and met5 stay, and each grade's sign-off configuration of the ECO (``signoff/iliamna_fec_90_ring.toml``, ``signoff/iliamna_fec_ring.toml``) proves it equivalent to the patched copy.
+
+The copy with both patches, with the IHP wrappers, is also the source of the IHP reference netlist, and the IHP sign-off configuration (``signoff/iliamna_fec_ihp.toml``) runs the testbench on it and on that netlist.
