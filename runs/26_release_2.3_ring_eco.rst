@@ -115,7 +115,7 @@ ring mend, 80 MHz                SIGNOFF PASS setup +2.202 ns, hold +0.133 ns, 8
                                               137 nets rerouted; record 16 of 16
 ================================ ============ ============================================================== ======================
 
-The IHP runs ended PARTIAL as their pending row expects (51,281 cells), and ``make ihp-timing`` gave +0.978 ns with placed wires after sizing. ``make signoff`` then exited 2 after 2 h 57 min, at the first item of ``make checks``: the spare inventory check compares doc/spare_inventory.rst with the spare stage's inventory, and at 5eb3c71 the committed file was still release 2.2's (57 clusters), since it was regenerated only in commit b479cbc. The clone took b479cbc, which changes documents and pictures only, and ran ``make checks``, ``make handoff`` and ``make eco-checks`` in 6 min 49 s: all passed. The bench at 11.111 ns passed all 12 runs, the hand-off check passed at both grades, the port trace was equal in all 12 runs, the test-mode bench passed on the ring layout and failed on the base and with ``rst_n`` high, the ring unit bench passed on the copy and failed on the checkout's ring, the 39-edge ring reset left ``ring_out`` unknown, and the clock report passed with six missed targets, each with its pending row.
+The IHP runs ended PARTIAL as their pending row expects (51,281 cells), and ``make ihp-timing`` gave +0.978 ns with placed wires after sizing. Those IHP runs took the SRAM test hold's copy, whose ring is release 2.1's, as the IHP configuration's design file, while the netlist came from the copy with both patches; run record 27 runs them again on that copy, with the same results. ``make signoff`` then exited 2 after 2 h 57 min, at the first item of ``make checks``: the spare inventory check compares doc/spare_inventory.rst with the spare stage's inventory, and at 5eb3c71 the committed file was still release 2.2's (57 clusters), since it was regenerated only in commit b479cbc. The clone took b479cbc, which changes documents and pictures only, and ran ``make checks``, ``make handoff`` and ``make eco-checks`` in 6 min 49 s: all passed. The bench at 11.111 ns passed all 12 runs, the hand-off check passed at both grades, the port trace was equal in all 12 runs, the test-mode bench passed on the ring layout and failed on the base and with ``rst_n`` high, the ring unit bench passed on the copy and failed on the checkout's ring, the 39-edge ring reset left ``ring_out`` unknown, and the clock report passed with six missed targets, each with its pending row.
 
 The hand-off views' checksums are in the release record.
 

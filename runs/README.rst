@@ -306,3 +306,13 @@ One row per run that reached a stage worth recording. Slack is in ns at the slow
      - 0
      - 6.08
      - `26_release_2.3_ring_eco.rst`
+   * - 29
+     - IHP reference from the copy with both patches, clean checkout of 88d7f75: make ihp-synth and the IHP runs of make signoff
+     - sign-off design, bench, size and synthesized-netlist runs pass, early run passes; SIGNOFF PARTIAL as the pending row expects
+     - 0.978 (placed, after sizing)
+     - 0
+     - -0.767 (placed, not repaired)
+     - not routed
+     - not routed
+     - 4.53 (estimate floorplan)
+     - `27_ihp_reference_sources.rst`

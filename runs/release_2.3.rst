@@ -3,7 +3,7 @@ Release 2.3
 
 Release 2.3 is the release for the chip. It is release 2.1's layout, whose placement, clock tree and timing are release 2.0's, with 1,008 spare cells in its base layers and two metal-only changes on them: the SRAM test hold of release 2.1, and the register ring mend of release 2.2, made here with 51 spares on the SRAM test hold's routed database (specification, "Register ring mend"). The base is signed off by signoff/iliamna_fec_90.toml and signoff/iliamna_fec.toml, the SRAM test hold's ECO by signoff/iliamna_fec_90_eco.toml and signoff/iliamna_fec_eco.toml, and the ring mend on it, which is the layout for the chip, by signoff/iliamna_fec_90_ring.toml and signoff/iliamna_fec_ring.toml. The change, its trials and the release run are in run record 26.
 
-The release run is a fresh clone of commit 5eb3c71 with an empty build folder and ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` (run record 26). Its build equals the working build of run record 26 byte for byte, and its base and SRAM test hold layouts equal release 2.1's. It gave SIGNOFF PASS for all six configurations, record 16 of 16 in each: iliamna_fec_90 (30 checks, +0.814 ns, +0.133 ns, 93.854 mW), iliamna_fec_90_eco (31, frozen 9 of 9, 217 nets rerouted, +0.813 ns, 93.866 mW), iliamna_fec_90_ring (31, frozen 9 of 9, 137 nets rerouted, +0.813 ns, +0.133 ns, 93.878 mW), iliamna_fec (30, +2.203 ns, 87.493 mW), iliamna_fec_eco (31, +2.202 ns, 87.503 mW) and iliamna_fec_ring (31, +2.202 ns, +0.133 ns, 87.514 mW). The IHP runs ended PARTIAL as their pending row expects (51,281 cells), and ``make ihp-timing`` gave +0.978 ns. ``make signoff`` then stopped at the first item of ``make checks``, the spare inventory check, because the committed doc/spare_inventory.rst was still release 2.2's at 5eb3c71; the clone took commit b479cbc, which regenerates it and changes documents only, and ``make checks``, ``make handoff`` (PASS at both grades) and ``make eco-checks`` passed.
+The release run is a fresh clone of commit 5eb3c71 with an empty build folder and ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` (run record 26). Its build equals the working build of run record 26 byte for byte, and its base and SRAM test hold layouts equal release 2.1's. It gave SIGNOFF PASS for all six configurations, record 16 of 16 in each: iliamna_fec_90 (30 checks, +0.814 ns, +0.133 ns, 93.854 mW), iliamna_fec_90_eco (31, frozen 9 of 9, 217 nets rerouted, +0.813 ns, 93.866 mW), iliamna_fec_90_ring (31, frozen 9 of 9, 137 nets rerouted, +0.813 ns, +0.133 ns, 93.878 mW), iliamna_fec (30, +2.203 ns, 87.493 mW), iliamna_fec_eco (31, +2.202 ns, 87.503 mW) and iliamna_fec_ring (31, +2.202 ns, +0.133 ns, 87.514 mW). The IHP runs ended PARTIAL as their pending row expects (51,281 cells), and ``make ihp-timing`` gave +0.978 ns. Their design, bench and early runs took the SRAM test hold's copy, whose ring is release 2.1's; on the copy with both patches, the netlist's sources, they gave the same results from a clean clone of commit 88d7f75 (run record 27). ``make signoff`` then stopped at the first item of ``make checks``, the spare inventory check, because the committed doc/spare_inventory.rst was still release 2.2's at 5eb3c71; the clone took commit b479cbc, which regenerates it and changes documents only, and ``make checks``, ``make handoff`` (PASS at both grades) and ``make eco-checks`` passed.
 
 Releases 1.0, 1.1, 1.2, 1.3, 2.0, 2.1 and 2.2 are rebuilt from commits 23b3065, 1ca063d, 316b11f, 437e1e0, 126b95a, 583b775 and f02a862 (their release records).
 
